@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who
+worked concrete cases through it. A second set of cases was raised later on the same documents. Each row
+gives the failing case, its severity, the fix that went into the plan, and the test or run that covers
+it. The status of each test is kept in the run records and the pending lists.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 256-bit word read two words ahead of use waited about 12 cycles in the unpacker, so characters
+       reached the pins 18 to 30 cycles after their read, past the limit of 14.
+     - serious
+     - The line buffer is read as 64-bit columns on the mapper's schedule, two a cycle, with no prefetch.
+       The recount to a character's last bit is 12 cycles.
+     - latency test (tests/latency), every video character over frames with islands and both half-quad
+       block starts
+   * - R2
+     - A word-count descriptor could not end a 6,450-character line, and an 8K 4:2:0 12-bit line of 540
+       words against a 256-word buffer deadlocked the formatter.
+     - serious
+     - The descriptor is written at ``vid_sol`` with the length in characters, each line starts on a new
+       word, and the mapper sends a line while it arrives.
+     - bench: 6,450- and 4,773-character lines and full-width 8K 4:2:0 12-bit lines against the model
+   * - R3
+     - With scan_clk parked, a glitch-free mux switching on each input's edges never released the scan
+       side, and a pulse count started from ``scan_en`` expired before the PLL side opened.
+     - serious
+     - Two-cell PLL path (pulse ICG and OR2), scan side closed at once when ``scan_en`` falls, pulse
+       count in the PLL domain, slow patterns through the scan side.
+     - OCC pulse simulation with ``scan_en`` falling at 20 phases, scan_clk parked and running; scan
+       load, capture and unload through a chain crossing from apb into frl
+   * - R4
+     - After ``frl_rst_n`` alone the frl copy returned to four lanes while the register read three, and a
+       lane-count write in mid super block split its framing.
+     - serious
+     - Lane count, format and pacing change only while the link is disabled (refused otherwise), and each
+       domain takes a fresh copy when its reset ends.
+     - bench: each reset alone after setting three lanes, and a refused lane-count write while the link
+       runs
+   * - R5
+     - Case analysis on ``scan_en`` never reached the gate enables, and under scan_clk the crossings
+       between the apb and fast trees had about -115 ps of hold at the fast corner.
+     - serious
+     - Case analysis on the OCC gate enables in each mode's constraints, crossing bounds in every mode
+       between different clocks only, same-clock paths under scan_clk timed and hold-repaired.
+     - early sign-off in all three modes on the placed design, then capture and shift hold at the fast
+       corner after routing
+   * - R6
+     - A pix reset after two beats of a packet, with the source resuming at beat three, committed a
+       two-beat packet. A missing ``pkt_tlast`` filled the buffer and held ``pkt_tready`` low.
+     - serious
+     - Packets have a fixed beat count. A packet with ``pkt_tlast`` elsewhere is dropped and counted,
+       and after a missing ``pkt_tlast`` the ingress discards to the next one.
+     - bench: a pix reset at each beat, a three-beat packet and 300 beats without ``pkt_tlast``, then 20
+       legal packets intact
+   * - R7
+     - With ``pix_rst_n`` asserted 0.5 ns after an edge, ``vid_ready`` stayed high to the next edge and
+       a beat was lost. With frl_clk stopped, ``phy_lane_en`` stayed high through the reset.
+     - serious
+     - The handshake and PHY outputs are gated by the synchronised reset after their output registers.
+     - bench: each reset at 10 phases under traffic, and an frl reset with frl_clk stopped
+   * - R8
+     - A four-cell OCC and three BUFx12 trunk stages took the insertion delay 40 to 200 ps past 350 ps.
+     - serious
+     - Two cells on the PLL path, SLVT OCC and clock buffers, clock nets on M5 to M7, a budget of about
+       50 + 120 + 150 ps.
+     - tree trial on the first placement, slow-corner latency to every flop and macro in func and capture
+   * - R9
+     - Five mirrored macros with 6 um channels need 71.8 um against a band of 57.8 um, and every macro
+       input needs 50 ps of hold.
+     - serious
+     - Band at 30 to 70% of a 179 um core, 1 um halo, hold buffers between the rows, macro clock pins up
+       to 40 ps early, HB cells allowed.
+     - floorplan check in CI, placement check and channel density after hold repair
+   * - R10
+     - The frl logic budget was taken as 900 ps, but clock-to-output, setup, uncertainty, skew and clock
+       OCV take about 266 ps.
+     - serious
+     - About 730 ps (15 gates) at frl and 1,400 ps at pix.
+     - placed slow-corner timing with scan flops, clock gates and derates within 5% of each period
+   * - R11
+     - An outline sized from the first synthesis overshot 52% once scan, taps and tree and repair buffers
+       were added.
+     - serious
+     - The core is sized from the scan-swapped netlist with taps and a buffer allowance, and fixed from
+       the first full pass when the RTL is frozen.
+     - utilisation of the placed and routed block in the floorplan check and the run records
+   * - m1
+     - At ``ACC_WIDTH`` 384 a partial DSC beat plus a full beat overflows the accumulator.
+     - minor
+     - ``vid_ready`` falls while a whole 144-bit beat does not fit.
+     - bench: DSC lines with random valid gaps at the chosen ``ACC_WIDTH``
+   * - m2
+     - The register file cannot sit at north centre under the north macro row.
+     - minor
+     - It moves north-east, east of the north row.
+     - floorplan script
+   * - m3
+     - Each macro's 4.3 mA needs via stacks to M8.
+     - minor
+     - The grid states its strap pitches and via stacks over the macros.
+     - static IR drop in sign-off
+   * - m4
+     - Gray pointers jump on a one-side reset, ahead of the flush.
+     - minor
+     - The flush holds the other side first, and neither side acts on the other's pointer until the
+       handshake has closed.
+     - bench: each reset alone in mid-traffic
+   * - m5
+     - The APB, test and reset ports had no bounds in shift and capture.
+     - minor
+     - Each mode's constraints bound them.
+     - early sign-off in shift and capture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After every reset the ingress discarded the first, correct packet while looking for a
+       ``pkt_tlast``, and a packet with an early ``pkt_tlast`` also took the next, correct packet with it.
+     - serious
+     - A new packet starts after a reset, a flush or any ``pkt_tlast``. Discarding to the next
+       ``pkt_tlast`` happens only when the fourth beat had none.
+     - bench: the first packet after each reset arrives, and an early ``pkt_tlast`` loses only its own
+       packet
+   * - S2
+     - In slow capture patterns scan_clk drives all trees, so the crossings became same-clock paths
+       whose hold false paths hid a real hold miss.
+     - serious
+     - Crossing exceptions are written between different clocks only. Under scan_clk the functional
+       paths of the crossings are timed and hold-repaired, with ``scan_en`` free in the shift mode's
+       constraints.
+     - hold at the fast corner in shift mode after routing
+   * - S3
+     - A line one beat short shifted every later line by the missing characters, because the reader
+       trusted the descriptor's length.
+     - serious
+     - A short line is padded to its descriptor's length, beats past it are dropped up to ``vid_eol``,
+       and both are counted.
+     - bench: lines one beat short and one beat long, the next lines intact, and ``ERRORS``
+   * - S4
+     - After a pix reset alone, ``vid_ready`` could rise before the configuration copy arrived, so the
+       first line was packed with the reset values of width and format.
+     - serious
+     - ``vid_ready`` and ``pkt_tready`` stay low until the copy has arrived and the flush has closed.
+     - bench: a pix reset with the source holding ``vid_valid`` and ``vid_sof``, first line checked
+   * - S5
+     - A link disable in mid-line left the old line's descriptor and words in the buffer, to be served
+       from the next mode's first frame.
+     - serious
+     - A link disable runs the same flush as a reset, the link starts only after it has closed, and the
+       formatter waits for ``vid_sof``.
+     - bench: disable in mid-line, new format, enable, first frame checked
+   * - S6
+     - Case analysis makes the OCC gate enables constant, so their clock-gating setup and hold at full
+       rate are checked in no mode.
+     - serious
+     - A timing run for each OCC without case analysis on the PLL gate's enable, checking its gating
+       setup and hold at both corners, and the pulse simulation repeated with extracted delays.
+     - not built yet: listed in the pending list

@@ -1,0 +1,581 @@
+FRL transmit packetizer
+=======================
+
+The block is the HDMI 2.1 fixed-rate-link (FRL) transmit packetizer of a set-top box SoC. Video from the
+display pipe or the DSC encoder, and audio and InfoFrame packets, arrive on ``pix_clk`` at the west edge.
+They are packed into 256-bit words and held in ten two-clock SRAM macros. On ``frl_clk`` the block maps
+them into FRL character blocks with Reed-Solomon parity, and four lane tails scramble, encode 16b/18b and
+gear each lane down to 12 bits a cycle for the PHY, which abuts the east edge. The block is laid out flat
+in ASAP7 at 1.0 GHz, with about 47,000 placed instances.
+
+Ports, registers and what can be observed at them are given in the interface description
+(doc/interface.rst). This document gives the function that the RTL, the reference model and the testbench
+share, and then the clocking, test, floorplan and budgets.
+
+Where a definition below is marked *own definition*, it is this block's and not the HDMI specification's.
+The character block and Reed-Solomon facts follow the public *HDMI Intel FPGA IP User Guide*, sections
+"FRL Character Block and Super Block Mapping" and "Reed-Solomon (RS) Forward Error Correction (FEC)
+Generation and Insertion".
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - video formatter
+     - ``vid_formatter``
+     - pix
+     - Packs four pixels a beat, or DSC bytes, through an ``ACC_WIDTH`` accumulator into 256-bit words,
+       and writes one line descriptor a line.
+   * - line buffer
+     - ``line_buffer``
+     - pix write, frl read
+     - Eight ``fakeregfile_128x64`` as two banks of four: 256 words of 256 bits. Gray pointers, the
+       four-entry descriptor FIFO and the flush handshake of both buffers.
+   * - packet ingress
+     - ``pkt_ingress``
+     - pix
+     - Checks the beat count of each AXI4-Stream packet and writes good packets to the packet buffer.
+   * - packet buffer
+     - ``packet_buffer``
+     - pix write, frl read
+     - Two ``fakeregfile_64x64`` as 128 words of 64 bits (32 packets), with its read pointer and
+       character select.
+   * - line-buffer unpacker
+     - ``lb_unpacker``
+     - frl
+     - Reads two 64-bit columns a cycle on the mapper's schedule and selects the video characters.
+   * - character block mapper
+     - ``cb_mapper``
+     - frl
+     - Super block and character block framing, blanking, lines, data islands and gap characters.
+   * - RS parity generator
+     - ``rs_encoder``
+     - frl
+     - Four interleaved RS(255,251) codewords a character block, and the parity splice.
+   * - lane tail
+     - ``lane_tail`` (four)
+     - frl
+     - Scrambler, 16b/18b encoder, 3:2 gearbox and output register.
+   * - register file
+     - ``apb_regs``
+     - apb
+     - APB3 registers, configuration copies to frl and pix, status back.
+   * - clock controllers
+     - ``occ`` (two)
+     - frl, pix
+     - On-chip clock control for at-speed capture.
+
+Every macro, clock gate, clock mux and synchroniser stands behind one of the wrappers
+``sram_2clk_128x64``, ``sram_2clk_64x64``, ``clock_gate``, ``clock_mux``, ``cdc_sync`` and ``reset_sync``.
+
+Video packing
+-------------
+
+A beat carries four pixels, p0 first in ``vid_data[35:0]``, p1 in ``[71:36]`` and so on. Each pixel has
+three 12-bit component fields: c0 in bits 11:0, c1 in 23:12 and c2 in 35:24. At *b* bits a component
+(8, 10 or 12) the component value is the low *b* bits of its field, and the high bits are ignored.
+
+The formatter turns each line into a bit stream. Components are appended in the order below, each *b* bits
+wide with its least significant bit first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - components of a beat, in order
+     - bits a pixel
+   * - 4:4:4
+     - p0.c0 p0.c1 p0.c2 p1.c0 p1.c1 p1.c2 p2.c0 p2.c1 p2.c2 p3.c0 p3.c1 p3.c2
+     - 3b
+   * - 4:2:2
+     - p0.c0 p0.c1 p1.c0 p1.c1 p2.c0 p2.c1 p3.c0 p3.c1
+     - 2b
+   * - 4:2:0
+     - p0.c0 p0.c1 p1.c0 p2.c0 p2.c1 p3.c0
+     - 1.5b
+
+In 4:2:2 the c1 field carries Cb on even pixels and Cr on odd ones, and in 4:2:0 the c1 field of p0 and
+p2 carries the chroma sample of each pixel pair (*own definition*: every line carries its chroma). In DSC
+mode a beat carries 18 bytes, byte *i* in ``vid_data[8i+7:8i]``, appended byte by byte, least significant
+bit first. A line in DSC mode has the configured number of bytes, and the bytes of its last beat past that
+number are dropped.
+
+The first bit of a line is bit 0 of a new 256-bit word, and the stream fills words from bit 0 upwards. The
+last word of a line is padded with zeros. Character *j* of a line is bits 16j+15:16j of the stream, so
+word *w* holds characters 16w to 16w+15 and its 64-bit column *c* holds characters 4c to 4c+3 of that
+word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - line length in characters
+     - ceil(width x bits a pixel / 16), or ceil(bytes / 2) in DSC mode
+   * - line length in words
+     - ceil(characters / 16)
+   * - beats a line
+     - width / 4, or ceil(bytes / 18) in DSC mode
+
+The width is a multiple of 4 pixels. For example, a 3,440-pixel line at 10-bit 4:4:4 is 103,200 bits,
+6,450 characters and 404 words, and a 7,680-pixel line at 12-bit 4:2:0 is 8,640 characters and 540 words.
+
+Lines and descriptors
+~~~~~~~~~~~~~~~~~~~~~
+
+A line is the beats from a beat with ``vid_sol`` to the next beat with ``vid_eol``. A frame starts with a
+line whose first beat also has ``vid_sof``. When the line starts, the formatter writes a descriptor to the
+line buffer's four-entry FIFO: the line length in characters (16 bits) from the configuration, and whether
+the line starts a frame. Lines longer than the buffer are sent while they arrive.
+
+A line of the wrong length damages only itself:
+
+- If ``vid_eol`` comes before the configured number of beats, the formatter pads the line with zero words
+  up to its descriptor's word count and counts a short line.
+- Beats past the configured number are dropped up to ``vid_eol``, and a long line is counted.
+- A ``vid_sol`` inside a line ends that line as a short one (padded and counted), and starts the next.
+- Beats outside a line are dropped and not counted.
+
+After a pix reset, a flush or a link disable, the formatter drops beats until a ``vid_sol`` beat with
+``vid_sof``.
+
+The formatter accepts a beat (``vid_ready`` high) only while a whole beat of 144 bits fits in the
+accumulator, the descriptor FIFO has room, the pix domain holds a configuration copy and no flush is in
+progress. Padding a short line also holds ``vid_ready`` low.
+
+Packets
+-------
+
+A packet is four beats of 64 bits on the AXI4-Stream port, with ``pkt_tlast`` on the fourth beat. Character
+*i* of beat *b* is ``pkt_tdata[16i+15:16i]``, and the 16 characters of a packet go out in the order
+4b + i. The ingress checks each packet:
+
+- ``pkt_tlast`` on the fourth beat commits the packet to the read side.
+- ``pkt_tlast`` on an earlier beat drops the packet. The next beat starts a new packet.
+- A fourth beat without ``pkt_tlast`` drops the packet, and the ingress then discards beats up to and
+  including the next ``pkt_tlast``.
+- After a reset, a flush or a link disable, the next beat starts a new packet.
+
+Each dropped packet is counted in ``PKT_DROPS``. ``pkt_tready`` is high while the buffer has room for a
+beat, the pix domain holds a configuration copy, and no flush is in progress.
+
+Characters
+----------
+
+A character is 16 bits, and is either a data character (video, packet or parity) or a control character.
+The control codes are *own definitions*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - code
+     - meaning
+   * - SR
+     - 0x5A01
+     - starts a super block and resets the lane's scrambler
+   * - SSB
+     - 0x5A02
+     - starts a super block
+   * - BLANK
+     - 0x5A03
+     - blanking, compressed to one character for each data slot
+   * - GAP
+     - 0x5A04
+     - no content; may stand anywhere in the data slots
+   * - SOL
+     - 0x5A05
+     - starts a line
+   * - SOF
+     - 0x5A06
+     - starts a line that starts a frame
+   * - EOL
+     - 0x5A07
+     - ends a line
+   * - DI
+     - 0x5A08
+     - starts a data island of one packet
+
+Super blocks and character blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 4-lane mode the mapper emits a *quad*, one character for each lane, on two cycles of every three. In
+3-lane mode it emits three characters, and lane 3 is off. The link's character order is lane 0 to lane 3
+within a quad, and quad by quad in time.
+
+A super block is one SR or SSB character a lane, then four character blocks of 510 characters each: 2,044
+characters (511 quads) in 4-lane mode and 2,043 (681 triplets) in 3-lane mode. Character *k* of character
+block *b* is character 4 + 510b + k of the super block in 4-lane mode and 3 + 510b + k in 3-lane mode.
+The first super block after the link starts, and every sixteenth after it, starts with SR; the others
+start with SSB.
+
+Characters 0 to 501 of a character block are its data slots and 502 to 509 its parity. In 4-lane mode the
+second and fourth blocks start half-way through a quad, so a quad holds 4, 2 or 0 data slots: the first
+super block quad holds SR or SSB, and quads that hold parity are laid out as data, data, parity, parity;
+parity, parity, parity, parity; or parity, parity, data, data. In 3-lane mode a triplet holds 3, 1 or 0
+data slots.
+
+Data slots
+~~~~~~~~~~
+
+Each quad's data slots carry one kind of content, decided per quad (*own definition*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - data slots, in order
+   * - blank
+     - BLANK in every slot
+   * - control
+     - SOL, SOF, EOL or DI in the first slot, GAP in the others
+   * - video
+     - the line's next *m* video characters, then GAP
+   * - packet
+     - the packet's next *m* characters, then GAP
+   * - gap
+     - GAP in every slot
+
+A quad with no data slots carries no content and leaves the mapper's state as it was. The data slots,
+read in link order with the framing and parity removed, therefore form this stream:
+
+- blanking is BLANK characters;
+- a line is SOL or SOF, exactly the line's video characters with GAP characters between them, then EOL;
+- a data island is DI, then the 16 characters of one packet with GAP characters between them.
+
+The mapper starts nothing while a flush is in progress, and sends BLANK. Between lines, when both a packet
+and a line descriptor are waiting, islands and lines take turns: after a line an island goes first, and
+after an island a line. A line starts with its control quad as soon as its descriptor is in the FIFO, and
+its video characters go out as they arrive. In a video quad with *n* data slots, *m* is the least of *n*,
+the characters left in the line, the characters written to the line buffer and not yet sent, and the
+pacing credit in whole characters. A video quad with *m* = 0 is a gap quad. After the last video
+character, the next quad with data slots is the EOL control quad.
+
+A flush during a line ends it at once with EOL, so the sink sees a short line. A flush during a data island
+waits until the island has been sent.
+
+Pacing
+~~~~~~
+
+The pacing counter holds a credit in 1/256 of a character. While ``PACE.enable`` is set, on every frl_clk
+cycle the credit becomes min(credit - 256 m + ``PACE.rate``, 256 ``PACE.burst``), where *m* is the video
+characters that the mapper placed in that cycle. The credit is zero when the link starts. The sink
+consumes video at ``PACE.rate``/256 characters a cycle, so its buffer never holds more than
+``PACE.burst`` characters beyond that rate. With ``PACE.enable`` clear, the credit does not limit *m*.
+
+Reed-Solomon parity
+~~~~~~~~~~~~~~~~~~~
+
+Each character block holds four interleaved RS(255,251) codewords over GF(256) with
+p(x) = x^8 + x^4 + x^3 + x^2 + 1 and g(x) = x^4 + 15x^3 + 54x^2 + 120x + 64 = (x+1)(x+2)(x+4)(x+8). Character
+*j* of the block gives symbol 2j (bits 7:0) and symbol 2j+1 (bits 15:8). Symbol *s* belongs to codeword
+s mod 4, at position s div 4, and position *i* of a codeword is the coefficient of x^(254-i). Positions 0 to
+250 are data and 251 to 254 parity, so character 502 carries the x^3 coefficients of codewords 0 and 1,
+character 503 those of codewords 2 and 3, and characters 508 and 509 the x^0 coefficients.
+
+Parity is the remainder of m(x) x^4 divided by g(x), computed over the 16-bit values of the data slots
+before scrambling, control characters included. As a shift register: for each data symbol *d* in order,
+f = d + r3, then r3 = r2 + 15f, r2 = r1 + 54f, r1 = r0 + 120f and r0 = 64f, starting from zero at each
+block. Parity characters are data characters.
+
+The generator absorbs 0, 1 or 2 symbols a codeword in a cycle. Its next state is one XOR tree for each
+case, from precomputed GF(2) matrices, selected 3:1. At a block's last data slot the state moves to the
+parity register, so the next block starts in the same cycle. The loop is not pipelined.
+
+Lane tail
+~~~~~~~~~
+
+Lane *n* carries position *n* of every quad.
+
+Scrambler (*own definition*). Each lane has a 16-bit register *s* with the seed 0xFFFF - n. For each
+character of the lane the scrambler forms a 16-bit key by 16 steps: key bit *i* (from 0) is s[15], then
+s becomes {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}, which is x^16 + x^5 + x^4 + x^3 + 1. A data character is
+sent as character XOR key. A control character is sent as it is, and its key is discarded. SR is the
+exception: after SR the register holds the seed, and SR does not step it.
+
+16b/18b code (*own definition*). Symbol bits 1:0 are 01 for a data character and 10 for a control
+character, and bits 17:2 are the scrambled character or the control code.
+
+Gearbox. The two characters that a lane receives in one period of three cycles form a 36-bit group, the
+first character in bits 17:0. The group leaves on ``phy_data[12n+11:12n]`` over the next three cycles as bits
+11:0, 23:12 and 35:24, and the PHY sends bit 0 first. ``phy_lane_en[n]`` rises with the first 12 bits of the
+first group after the link starts, and stays high while the link runs. In 3-lane mode lane 3 is off, and
+``phy_lane_en[3]`` and its data bits are low.
+
+Throughput is eight characters every three frl_clk cycles: 2,666 characters a thousand cycles, which is
+48 Gbps on four 12 Gbps lanes. At slower link rates frl_clk runs at the lane rate / 12, and the block is
+otherwise unchanged.
+
+frl_clk pipeline
+----------------
+
+A free-running modulo-3 counter marks two active cycles in three. From the mapper to the pins the pipeline
+never stalls, and valid travels with the data. The mapper decides each quad before its column read,
+because the latency from a line-buffer read to the pins is fixed.
+
+Column *k* of the line buffer is column k mod 4 of word k/4. Word *w* lies in bank w[0], row w[7:1], and
+its column *c* in macro 4 w[0] + c. Two consecutive columns therefore always lie in different macros. On
+each active cycle the unpacker reads the two columns that hold the next eight video characters and passes
+on four of them at the read pointer's offset. The pointer advances by the characters that the mapper
+placed in that quad, and moves to the next word boundary when a line ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+   * - read addresses and enables registered into two macros
+     - 0
+   * - the two columns selected and registered beside the macro band
+     - 1
+   * - character select, four of eight
+     - 2
+   * - mapper merge with packet and control characters
+     - 3
+   * - RS absorb
+     - 4
+   * - parity register, data delay
+     - 5
+   * - parity splice
+     - 6
+   * - scrambler
+     - 7
+   * - 16b/18b encode
+     - 8
+   * - gearbox
+     - 9
+   * - output register, first 12 bits at the pins
+     - 10
+   * - last 6 bits of the first character of a pair
+     - 11
+
+A character's last bit therefore reaches the pins at most 12 cycles after its column read, against the
+specification's limit of 14. The packet buffer is read on the same schedule, so packet and video
+characters meet at the merge in the same cycle.
+
+Resets and flushes
+------------------
+
+Each domain has a ``reset_sync`` with asynchronous assertion and synchronous release, bypassed when
+``test_mode`` is high. Its registers use the synchronised reset synchronously, because ASAP7 scan flops
+have no reset pin. ``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` are gated
+by their domain's synchronised reset after the output register, so they are low from the moment the reset
+is asserted, even with the clock stopped.
+
+A flush empties both sides of the line buffer and the packet buffer: write and read pointers, the
+descriptor FIFO, the formatter's line and the ingress's packet. It runs when either side is reset and when
+the link is disabled, as a four-phase request and acknowledge through synchronisers. The side that starts
+it holds its request from the reset or the disable until the other side acknowledges. Each side clears its
+pointers when its part starts and holds its port or its reads off until the handshake has closed, so
+neither side acts on a pointer that jumped during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what happens
+   * - ``pix_rst_n``
+     - ``vid_ready`` and ``pkt_tready`` fall at once. The formatter and ingress clear, a flush runs, and
+       the line in progress ends with EOL. The link keeps sending control and gap characters. After the
+       reset the pix domain takes a fresh configuration copy, and its ports open when the copy has
+       arrived and the flush has closed. The formatter then waits for ``vid_sof``.
+   * - ``frl_rst_n``
+     - ``phy_lane_en`` and ``phy_data`` fall at once. A flush runs, and the pix ports are held until it
+       closes. After the reset the frl domain takes a fresh configuration copy, and the link starts again
+       with SR if ``CTRL.link_enable`` is set.
+   * - ``apb_rst_n``
+     - ``apb_pready`` falls at once, and the registers return to their reset values, which disable the
+       link. After the reset both domains take a copy of the reset values, so the link stops and flushes.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register file holds the configuration in the apb domain, and each of the frl and pix domains holds a
+copy. A copy moves by a four-phase handshake: the apb side holds the values stable while its request is
+high, and the other domain takes them when the synchronised request rises. A copy is sent after every
+write to a configuration register and when a domain asks for one at the end of its reset. A configuration
+write waits (``apb_pready`` low) while a copy is in flight. Lane count, video format and width, and pacing
+change only while the link is disabled, and a write to them while it is enabled is refused with
+``apb_pslverr``. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - sinks
+   * - frl_clk
+     - 1.000 ns
+     - PHY transmit PLL, east pin
+     - mapper, RS generator, lane tails, unpacker, read side of all ten macros
+   * - pix_clk
+     - 1.6835 ns (594 MHz)
+     - display PLL, west pin
+     - formatter, packet ingress, write side of all ten macros
+   * - apb_clk
+     - 5.000 ns
+     - SoC, north pin
+     - register file
+   * - scan_clk
+     - 10.000 ns
+     - test controller, north pin
+     - every register in shift, the apb domain in capture, every domain in slow capture patterns
+
+frl_clk, pix_clk and apb_clk are asynchronous to each other. Every crossing between them goes through a
+``cdc_sync``: single control bits directly, pointers and counters as Gray code, and configuration words as
+data held stable under a synchronised request. In the constraints each crossing keeps a
+``set_max_delay -ignore_clock_latency`` bound of one period of the faster clock and a hold false path,
+written between the two clocks, so that paths under one clock are never excepted.
+
+Test and clock control
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each fast clock passes its ``occ`` at the clock pin. The PLL path has two cells: an ICG that is both the
+PLL side of the hand-over and the pulse gate, and an OR2 that joins the scan side, which is scan_clk
+behind its own ICG.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - PLL gate
+     - scan gate
+     - clocks in the constraints
+   * - func
+     - 0
+     - 0
+     - open
+     - closed
+     - frl_clk, pix_clk, apb_clk
+   * - shift
+     - 1
+     - 1
+     - closed
+     - open
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - two pulses
+     - closed
+     - frl_clk, pix_clk, scan_clk
+
+When ``scan_en`` falls the tester parks scan_clk low, so the scan gate closes at once without a truncated
+pulse. A synchroniser on the PLL clock then opens the PLL gate for exactly two cycles if that OCC's
+``test_capture_frl`` or ``test_capture_pix`` is high, and closes it before ``scan_en`` rises. The ICG's
+latch holds the enable through the high phase, so both pulses are full width. With the capture input low
+the scan gate stays open in capture, which gives slow patterns on scan_clk. The OCC's own registers run
+on the raw PLL clock and are not in the scan chains. During an at-speed capture scan_clk is parked, so
+only the domain of the enabled OCC captures, and the two fast domains capture in separate patterns.
+
+The apb domain takes scan_clk through a static ``test_mode`` mux in shift and capture. Each mode's
+constraints hold the gate enables by case analysis, so that only that mode's clock reaches the
+registers. Under scan_clk the paths between the trees are same-clock paths, timed with their hold
+repaired, because the crossing exceptions are written only between different clocks.
+
+Scan uses 16 chains stitched by location after the first global placement, balanced to within 2% of the
+mean length. A lockup latch (``DLLx1``) stands wherever a chain crosses from one clock tree to another, no
+chain ends on a synchroniser's first stage, and ``scan_en`` gets a buffer tree. ASAP7's scan flop has
+only an inverted output, so chains invert, and it has no reset pin, which is why the registers use
+synchronous resets.
+
+Clock trees
+~~~~~~~~~~~
+
+Insertion delay from the pin to every flop and macro clock pin is at most 350 ps at the slow corner in
+func and capture, the OCC included, to balance the block with the PHY and display-pipe trees. The budget
+is about 50 ps in the OCC, 120 ps in the trunk and 150 ps at the leaves, with functional clock gates only
+at the leaf level. The OCC cells and clock buffers are SLVT and clock nets route on M5 to M7. Skew within
+frl_clk and within pix_clk is at most 80 ps, macros included. The macros' clock pins hang on the register
+tree, not on a tree of their own, and may be scheduled up to 40 ps early within the skew limit, because
+every macro input needs 50 ps of hold. HB delay cells are allowed for hold repair.
+
+Floorplan
+---------
+
+Utilisation is counted on the routed block, so the outline is sized from the scan-swapped netlist plus
+taps and an allowance for tree and repair buffers: core area = (cell area + macro area) / 0.52, and
+width = 1.6 x height. The macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um2. The first estimate
+of 7,700 um2 of cells gives a core of about 20,000 um2, 179 x 112 um. The first full pass measures the
+real figure, and the outline is fixed from it when the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - contents
+   * - 0 to 30%
+     - pix domain: formatter and packet ingress beside their pins, pix OCC at the pix_clk pin
+   * - 30 to 70%
+     - macro band. North row flush with the north core edge: packet buffer macro 0, then line-buffer bank
+       A (macros 0 to 3). South row flush with the south edge: packet buffer macro 1, then bank B (macros
+       4 to 7). All are mirrored so that their pins face east, each with a channel of about 6 um east of
+       it for its read registers, and a 1 um halo. The space between the rows holds the write-side
+       registers, hold buffers and the pointer crossings.
+   * - 70 to 100%
+     - frl domain: unpacker at the macro band, mapper, RS generator, then the four lane tails along the
+       east edge from lane 0 in the south to lane 3 in the north, frl OCC at the frl_clk pin
+   * - north-east
+     - register file under the APB pins, east of the north macro row
+
+Five mirrored macros with 6 um channels take 5 x (8.36 + 6) = 71.8 um of the 71.6 um band, and the rows
+leave 112 - 2 x 33.6 = 44.8 um between them. The channels get soft placement blockages except for their
+read registers.
+
+Pins: the PHY bus on the east edge in lane order from south to north, lane 0 first, each lane as
+``phy_data[12n]`` to ``phy_data[12n+11]`` and then ``phy_lane_en[n]``, with ``frl_clk`` and ``frl_rst_n``
+between lanes 1 and 2. Video and packets on the west edge with ``pix_clk`` and ``pix_rst_n`` between them.
+APB, scan and test control on the north edge.
+
+Signals route on M1 to M7. The grid has followpins on M1 and M2, straps on M5, M6 and M7, and meshes on
+M8 and M9 that carry power only, with the block's supply pins on M9. Each macro's M4 rails are crossed by
+M5 straps with via stacks up to M8, sized for its 4.3 mA (3 mW at 0.7 V). Static IR drop is at most 2.5% a
+rail. The block's drop adds to the SoC's, so the share of the top level is what remains of its own budget.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner with 5% OCV
+   * - frl register to register
+     - 1,000 ps less clock-to-output (about 100), setup (35), uncertainty (30), skew (80) and clock OCV
+       (20): about 730 ps of logic and wire, 15 gates
+   * - frl SRAM read
+     - 240 ps clock-to-output (typical view derated 10%), the column select, wire and setup into the column
+       register: about 400 ps of 1,000
+   * - PHY out
+     - 1,000 - 350 - 30 = 620 ps from the output register's clock pin to the port
+   * - pix register to register
+     - about 1,400 ps of logic and wire
+   * - video and packets in
+     - 1,683 - 760 - 50 = 873 ps to the input register
+   * - APB in and out
+     - 5,000 - 2,750 - 150 = 2,100 ps
+
+Port budgets count from the mean clock arrival at the port registers, and minimum delays are 0 ps. In
+shift and capture the APB, test and reset ports get bounds of their own. Long paths are fixed in the RTL
+before layout, until placed slow-corner timing with scan flops, clock gates, OCV and uncertainty is within
+5% of each period.
+
+Size
+----
+
+``ACC_WIDTH``, the formatter's accumulator width, is the size parameter: 512 bits planned, 384 to 768
+accepted. It sets only the formatter's buffering, since the link sets the throughput. Its value is chosen
+from the first synthesis to bring the placed block nearest 47,000 instances, and the run records give the
+counts.
