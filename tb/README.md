@@ -1,0 +1,55 @@
+# Top-level bench
+
+## Files
+
+- `model/frltx_model_pkg.sv`: reference model. Video packing and line geometry, RS(255,251) block parity,
+  scrambler, 16b/18b code, gearbox words, super block and character block layout, pacing envelope, a reference
+  framer and serializer, the PHY decoder and the framing check.
+- `tb/frltx_tb_pkg.sv`: records of expected lines and packets.
+- `tb/frltx_tb.sv`: top, clocks, the design as `dut`. It includes `frltx_tb_link.svh` (PHY decoding and stream
+  checks), `frltx_tb_source.svh` (sources, formatter and ingress models, register model) and
+  `frltx_tb_tests.svh` (scenarios).
+- `tests/latency/frltx_latency_tb.sv`: read-to-pin latency test, not part of the sign-off bench.
+
+## Build
+
+From the repository root, with the RTL file list and the kit clock cells:
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -Itb \
+      --top-module frltx_tb -Mdir build/tb/obj -o bench \
+      rtl/frltx_pkg.sv rtl/<other modules>.sv models/fakeregfile_128x64.v models/fakeregfile_64x64.v \
+      <ICGx2_ASAP7_75t_SL and OR2x2_ASAP7_75t_SL models> \
+      model/frltx_model_pkg.sv tb/frltx_tb_pkg.sv tb/frltx_tb.sv
+
+The bench entry of the design description:
+
+    "bench": {"top": "frltx_tb", "files": ["model/frltx_model_pkg.sv", "tb/frltx_tb_pkg.sv", "tb/frltx_tb.sv"],
+              "inc": ["tb"], "plusargs": ["+test=formats", "+test=lanes3", "+test=long_lines", "+test=buffers",
+              "+test=packets", "+test=resets", "+test=reset_phases", "+test=registers", "+test=workload",
+              "+test=random +seed=1", "+test=random +seed=2"]}
+
+Run each entry from the root, for example `build/tb/obj/bench +test=workload +period_ns=1`. `+verbose` prints
+each register access and line start.
+
+The latency test builds the same way with `tests/latency/frltx_latency_tb.sv` in place of the three bench files
+(the model package stays) and `--top-module frltx_latency_tb`.
+
+## Runs
+
+| run | covers |
+| --- | --- |
+| formats | 4:4:4, 4:2:2, 4:2:0 at 8, 10 and 12 bits, DSC with odd byte counts, one-beat lines, WIDTH low bits, back-to-back packets, lines and islands both waiting |
+| lanes3 | three lanes in four modes with pacing, an 8K line, refused LINK, VIDEO, WIDTH and PACE writes while enabled |
+| long_lines | 6,450-, 4,773- (4:2:0 and DSC) and three 8,640-character lines |
+| buffers | line and packet buffers full under pacing, paced rate, deep burst, starved mapper, full rate |
+| packets | early tlast, three-beat packet, 300 beats without tlast, 20 packets after, a pix reset after each beat of a packet, lines one beat short and long, vid_sol inside a line, beats outside lines, ERRORS |
+| resets | each reset alone in traffic in four and three lanes, first accesses after each reset, lane-count write while running, frl reset with frl_clk stopped |
+| reset_phases | each reset at ten phases of its clock in traffic |
+| registers | reset values, masks, PSLVERR cases, ignored address bits, enable cleared and set at once, disable in mid-line and a new mode |
+| workload | 8K 4:2:0 12-bit video with packets, then DSC; prints `FIGURE link_chars_per_kcycle` and `FIGURE cycles` |
+| random | random modes, gaps, malformed packets and disturbances |
+
+Every run decodes `phy_data` and `phy_lane_en` each cycle and checks framing, parity, scrambling, the data slot
+grammar, every line and packet against the model, the turn rule, blanking while work waits, the video count of
+each unit, pacing, buffer fill, reset behaviour of the ports and the registers it reads.
