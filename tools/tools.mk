@@ -1,0 +1,26 @@
+# Tool commands
+
+# Thread counts and cores
+# Every run is held to eight threads on the first eight cores, so runs repeat and leave the rest
+# of the machine free.
+THREADS := 8
+CORES := 0-7
+PINNED := taskset -c $(CORES)
+
+# Synthesis
+# Arguments: output folder, constraints, sources.
+SYNTHESIZE = $(PINNED) gatesyn tools/synthesis.tcl
+
+# Router
+# Stages run under --no-guess, so a constraint that matches nothing stops the flow.
+# Each stage runs through tools/stage.tcl, which names the checks it ends on.
+ROUTE = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit --no-guess
+ROUTE_STAGE = tools/stage.tcl
+ROUTE_CHECK = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
+
+# Equivalence
+# Arguments: netlist, synthesis stages, work folder, sources.
+PROVE = $(PINNED) tools/equivalence.sh
+
+# Simulator
+SIMULATE = $(PINNED) poppy sim
