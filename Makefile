@@ -1,0 +1,172 @@
+# Build of frltx
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+PACKAGE := rtl/frltx_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/frltx_func.sdc
+MODES := constraints/frltx_func.sdc constraints/frltx_shift.sdc constraints/frltx_capture.sdc
+COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC)
+SIGNOFF := signoff/frltx.toml
+
+.PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
+
+all: cts_trial
+
+# Refresh a content stamp
+# The stamp changes only when the content of its inputs does, so a stage is redone for a changed
+# input and not for a newer date.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Run one router stage
+define route
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	FLOW_STAGE=$(1) FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FLOW)/synth/frltx.v \
+	$(ROUTE) $(ROUTE_STAGE) > $(LOGS)/$(1).log 2>&1 \
+	|| { tail -40 $(LOGS)/$(1).log; echo "flow: $(1) FAILED, see $(LOGS)/$(1).log"; exit 1; }; \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+$(FLOW)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL) $(SDC) tools/synthesis.tcl)
+
+$(FLOW)/synth/frltx.v: $(FLOW)/synth.sum
+	@mkdir -p $(LOGS)
+	@echo "flow: synthesis started"
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) $(FLOW)/synth $(SDC) $(RTL) > $(LOGS)/synthesis.log 2>&1 \
+	|| { tail -40 $(LOGS)/synthesis.log; echo "flow: synthesis FAILED"; exit 1; }; \
+	echo "flow: synthesis done in $$(( $$(date +%s) - start )) s"
+
+synth: $(FLOW)/synth/frltx.v
+
+# Floorplan
+$(FLOW)/1_floorplan.sum: $(FLOW)/synth/frltx.v FORCE
+	$(call stamp,$@,$< flow/floorplan.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.sum
+	$(call route,floorplan)
+
+floorplan: $(FLOW)/1_floorplan.odb
+
+# Power grid
+$(FLOW)/2_grid.sum: $(FLOW)/1_floorplan.odb FORCE
+	$(call stamp,$@,$< flow/grid.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/2_grid.odb: $(FLOW)/2_grid.sum
+	$(call route,grid)
+
+grid: $(FLOW)/2_grid.odb
+
+# Scan swap
+$(FLOW)/3_scan_swap.sum: $(FLOW)/2_grid.odb FORCE
+	$(call stamp,$@,$< flow/scan_swap.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/3_scan_swap.odb: $(FLOW)/3_scan_swap.sum
+	$(call route,scan_swap)
+
+scan_swap: $(FLOW)/3_scan_swap.odb
+
+# Global placement
+$(FLOW)/4_place_global.sum: $(FLOW)/3_scan_swap.odb FORCE
+	$(call stamp,$@,$< flow/place_global.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/4_place_global.odb: $(FLOW)/4_place_global.sum
+	$(call route,place_global)
+
+place_global: $(FLOW)/4_place_global.odb
+
+# Scan stitching
+$(FLOW)/5_scan_stitch.sum: $(FLOW)/4_place_global.odb FORCE
+	$(call stamp,$@,$< flow/scan_stitch.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/5_scan_stitch.odb: $(FLOW)/5_scan_stitch.sum
+	$(call route,scan_stitch)
+
+scan_stitch: $(FLOW)/5_scan_stitch.odb
+
+# Detailed placement
+$(FLOW)/6_place_detail.sum: $(FLOW)/5_scan_stitch.odb FORCE
+	$(call stamp,$@,$< flow/place_detail.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/6_place_detail.odb: $(FLOW)/6_place_detail.sum
+	$(call route,place_detail)
+
+$(FLOW)/6_place_detail.def $(FLOW)/6_place_detail.v: $(FLOW)/6_place_detail.odb
+
+place_detail: $(FLOW)/6_place_detail.odb
+
+# Clock tree trial
+$(FLOW)/7_cts_trial.sum: $(FLOW)/6_place_detail.odb FORCE
+	$(call stamp,$@,$< flow/cts_trial.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/7_cts_trial.odb: $(FLOW)/7_cts_trial.sum
+	$(call route,cts_trial)
+
+cts_trial: $(FLOW)/7_cts_trial.odb
+
+# Equivalence of the placed netlist with the RTL
+$(FLOW)/equivalence.sum: $(FLOW)/6_place_detail.v FORCE
+	$(call stamp,$@,$< $(RTL) tools/equivalence.sh)
+
+$(FLOW)/equivalence/pass: $(FLOW)/equivalence.sum
+	@mkdir -p $(LOGS)
+	@echo "flow: equivalence started"
+	@start=$$(date +%s); \
+	$(PROVE) $(FLOW)/6_place_detail.v $(FLOW)/synth/stages $(FLOW)/equivalence $(RTL) > $(LOGS)/equivalence.log 2>&1 \
+	|| { tail -40 $(LOGS)/equivalence.log; echo "flow: equivalence FAILED"; exit 1; }; \
+	echo "flow: equivalence done in $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+equivalence: $(FLOW)/equivalence/pass
+
+# Constraints and taps before routing
+early: $(FLOW)/6_place_detail.def
+	@echo "flow: early sign-off of the placed design"
+	signoff run $(SIGNOFF) --early $(FLOW)/6_place_detail.def
+
+# Floorplan and scan check
+check_floorplan: $(FLOW)/6_place_detail.odb
+	@echo "flow: floorplan check of the placed design"
+	CHECK_LAYOUT=$(FLOW)/6_place_detail.odb $(ROUTE_CHECK) scripts/check_floorplan.tcl
+
+# Design and bench sign-off
+signoff_design:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# What CI runs
+flow_ci: $(FLOW)/6_place_detail.odb
+
+ci: signoff_design flow_ci equivalence early check_floorplan tests
+
+clean:
+	rm -rf $(FLOW)
+
+FORCE:
+
+# ------------------------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------------------------
+
+.PHONY: tests test_check_floorplan
+
+# Floorplan check on a bad layout
+test_check_floorplan: $(FLOW)/6_place_detail.def
+	@echo "tests: floorplan check on a layout with an unmirrored macro"
+	ROUTER="$(ROUTE_CHECK)" tests/check_floorplan/run $(FLOW)/6_place_detail.def $(FLOW)/tests/check_floorplan
+
+tests: test_check_floorplan

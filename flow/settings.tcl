@@ -1,0 +1,80 @@
+# Layout settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeregfile_64x64.lef]
+
+# Slow corner libraries
+set slow_libs {}
+foreach flavour {RVT LVT SLVT} {
+    lappend slow_libs \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Cells kept out of every step
+# The platform's small-drive cells are allowed, and the HB delay cells serve hold repair.
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
+
+# Floorplan
+# The core is sized from the scan-swapped netlist with taps and an allowance for the tree and
+# repair buffers, at 52% with macros, 1.6 times as wide as tall.
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_rows 414
+set core_sites 3315
+set core_margin 2.0
+set macro_band {0.30 0.70}
+set macro_halo 1.0
+set channel_blockage_soft 1
+set north_row_order {packet_buffer.0 line_buffer.0 line_buffer.1 line_buffer.2 line_buffer.3}
+set south_row_order {packet_buffer.1 line_buffer.4 line_buffer.5 line_buffer.6 line_buffer.7}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set side_pin_layer M4
+set top_pin_layer M5
+set west_span {0.04 0.96}
+set east_span {0.04 0.96}
+set north_test_span {0.03 0.28}
+set north_apb_span {0.72 0.98}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.16 pitch 10.8 offset 1.0}
+set m8_mesh {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set m9_mesh {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.2 offset 0.4}
+
+# Scan
+set scan_chains 16
+set scan_balance 0.02
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set placement_density 0.60
+set placement_seed 1
+
+# Clock tree trial
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 60
+set clock_wire_layer M5
