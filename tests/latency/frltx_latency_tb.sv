@@ -4,7 +4,7 @@
 module frltx_latency_tb;
   import frltx_model_pkg::*;
 
-  localparam int LIMIT = 14;
+  parameter int LIMIT = 14;
   localparam int WIDTH = 1000;
   localparam int FRAMES = 4;
   localparam int LINES = 3;
