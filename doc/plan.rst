@@ -145,9 +145,12 @@ A line of the wrong length damages only itself:
 After a pix reset, a flush or a link disable, the formatter drops beats until a ``vid_sol`` beat with
 ``vid_sof``.
 
-The formatter accepts a beat (``vid_ready`` high) only while a whole beat of 144 bits fits in the
-accumulator, the descriptor FIFO has room, the pix domain holds a configuration copy and no flush is in
-progress. Padding a short line also holds ``vid_ready`` low.
+The formatter accepts a beat (``vid_ready`` high) only while a whole beat of the configured format fits in
+the accumulator, the descriptor FIFO has room, the pix domain holds a configuration copy and no flush is in
+progress. ``vid_ready`` also falls for two cycles after each line's first beat, so that the next
+descriptor always finds room, and while the zero words of a short line are written. A line that has all
+its beats is closed at its configured count even before ``vid_eol``, and the beats after it up to
+``vid_eol`` count one long line. A line that a reset or a flush cuts is not counted.
 
 Packets
 -------
@@ -162,7 +165,9 @@ A packet is four beats of 64 bits on the AXI4-Stream port, with ``pkt_tlast`` on
   including the next ``pkt_tlast``.
 - After a reset, a flush or a link disable, the next beat starts a new packet.
 
-Each dropped packet is counted in ``PKT_DROPS``. ``pkt_tready`` is high while the buffer has room for a
+Each dropped packet is counted in ``ERRORS``. A packet that a reset or a flush cuts is cleared and not
+counted. The committed write pointer crosses to the frl domain as a packet count in Gray code, because a
+word pointer moves four at a time. ``pkt_tready`` is high while the buffer has room for a
 beat, the pix domain holds a configuration copy, and no flush is in progress.
 
 Characters
@@ -249,7 +254,9 @@ read in link order with the framing and parity removed, therefore form this stre
 - a line is SOL or SOF, exactly the line's video characters with GAP characters between them, then EOL;
 - a data island is DI, then the 16 characters of one packet with GAP characters between them.
 
-The mapper starts nothing while a flush is in progress, and sends BLANK. Between lines, when both a packet
+GAP appears only inside a line or an island, or after the code of a control quad. The mapper starts
+nothing while a flush is in progress, and sends BLANK. After the link starts, a waiting line goes before
+a waiting packet. Between lines, when both a packet
 and a line descriptor are waiting, islands and lines take turns: after a line an island goes first, and
 after an island a line. A line starts with its control quad as soon as its descriptor is in the FIFO, and
 its video characters go out as they arrive. In a video quad with *n* data slots, *m* is the least of *n*,
@@ -265,7 +272,7 @@ Pacing
 
 The pacing counter holds a credit in 1/256 of a character. While ``PACE.enable`` is set, on every frl_clk
 cycle the credit becomes min(credit - 256 m + ``PACE.rate``, 256 ``PACE.burst``), where *m* is the video
-characters that the mapper placed in that cycle. The credit is zero when the link starts. The sink
+characters that the mapper placed in that cycle. The credit is held at zero while the link is stopped or pacing is off. The sink
 consumes video at ``PACE.rate``/256 characters a cycle, so its buffer never holds more than
 ``PACE.burst`` characters beyond that rate. With ``PACE.enable`` clear, the credit does not limit *m*.
 
@@ -293,7 +300,7 @@ Lane tail
 
 Lane *n* carries position *n* of every quad.
 
-Scrambler (*own definition*). Each lane has a 16-bit register *s* with the seed 0xFFFF - n. For each
+Scrambler (*own definition*). Each lane has a 16-bit register *s* with the seed 0xFFFF - n, loaded whenever the lane stops. For each
 character of the lane the scrambler forms a 16-bit key by 16 steps: key bit *i* (from 0) is s[15], then
 s becomes {s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}, which is x^16 + x^5 + x^4 + x^3 + 1. A data character is
 sent as character XOR key. A control character is sent as it is, and its key is discarded. SR is the
@@ -330,11 +337,11 @@ placed in that quad, and moves to the next word boundary when a line ends.
 
    * - stage
      - cycle
-   * - read addresses and enables registered into two macros
+   * - mapper decision, read addresses and enables registered at the macros
      - 0
-   * - the two columns selected and registered beside the macro band
+   * - the two macros' read registers
      - 1
-   * - character select, four of eight
+   * - column select beside the macro band, and character select, four of eight
      - 2
    * - mapper merge with packet and control characters
      - 3
@@ -355,8 +362,9 @@ placed in that quad, and moves to the next word boundary when a line ends.
    * - last 6 bits of the first character of a pair
      - 11
 
-A character's last bit therefore reaches the pins at most 12 cycles after its column read, against the
-specification's limit of 14. The packet buffer is read on the same schedule, so packet and video
+A stage number is the clock edge that loads its register, counted from the edge that loads the read
+address. The second character of a pair leaves one cycle after the first, so a character's last bit
+reaches the pins at most 12 cycles after its column read, against the specification's limit of 14. The packet buffer is read on the same schedule, so packet and video
 characters meet at the merge in the same cycle.
 
 Resets and flushes
@@ -369,11 +377,15 @@ by their domain's synchronised reset after the output register, so they are low 
 is asserted, even with the clock stopped.
 
 A flush empties both sides of the line buffer and the packet buffer: write and read pointers, the
-descriptor FIFO, the formatter's line and the ingress's packet. It runs when either side is reset and when
+descriptor FIFO (four entries and an output register), the formatter's line and the ingress's packet. It runs when either side is reset and when
 the link is disabled, as a four-phase request and acknowledge through synchronisers. The side that starts
 it holds its request from the reset or the disable until the other side acknowledges. Each side clears its
 pointers when its part starts and holds its port or its reads off until the handshake has closed, so
-neither side acts on a pointer that jumped during the reset.
+neither side acts on a pointer that jumped during the reset. The pix-initiated and frl-initiated flushes
+are two independent handshakes. The initiator holds its published Gray pointers until it is
+acknowledged and then publishes zero, and each side reads the other's pointer as zero while it flushes.
+The frl side acknowledges a flush only between data islands, and a link disable that comes during a
+flush starts another when the first has closed.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +414,10 @@ high, and the other domain takes them when the synchronised request rises. A cop
 write to a configuration register and when a domain asks for one at the end of its reset. A configuration
 write waits (``apb_pready`` low) while a copy is in flight. Lane count, video format and width, and pacing
 change only while the link is disabled, and a write to them while it is enabled is refused with
-``apb_pslverr``. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress.
+``apb_pslverr``. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress, and stops
+only when the copy clears it or the frl domain is reset. A flush does not stop a running link. Every
+accepted configuration write sends a copy to both domains, and writes on consecutive transfers share one
+copy. ``WIDTH`` keeps all 16 bits, and bits 1:0 read and copy as zero unless the format is DSC.
 
 Clocks
 ------
@@ -473,7 +488,8 @@ behind its own ICG.
      - frl_clk, pix_clk, scan_clk
 
 When ``scan_en`` falls the tester parks scan_clk low, so the scan gate closes at once without a truncated
-pulse. A synchroniser on the PLL clock then opens the PLL gate for exactly two cycles if that OCC's
+pulse. A synchroniser on the PLL clock then waits eight cycles, so that a scan pulse still in flight ends
+even with scan_clk running, and opens the PLL gate for exactly two cycles if that OCC's
 ``test_capture_frl`` or ``test_capture_pix`` is high, and closes it before ``scan_en`` rises. The ICG's
 latch holds the enable through the high phase, so both pulses are full width. With the capture input low
 the scan gate stays open in capture, which gives slow patterns on scan_clk. The OCC's own registers run
