@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,6 +83,7 @@
       "+test=reset_phases",
       "+test=registers",
       "+test=workload",
+      "+test=testmode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -145,7 +145,8 @@ A line of the wrong length damages only itself:
 After a pix reset, a flush or a link disable, the formatter drops beats until a ``vid_sol`` beat with
 ``vid_sof``.
 
-The formatter accepts a beat (``vid_ready`` high) only while a whole beat of the configured format fits in
+Besides the line buffer, the formatter holds its accumulator and one finished word. It accepts a beat
+(``vid_ready`` high) only while a whole beat of the configured format fits in
 the accumulator, the descriptor FIFO has room, the pix domain holds a configuration copy and no flush is in
 progress. ``vid_ready`` also falls for two cycles after each line's first beat, so that the next
 descriptor always finds room, and while the zero words of a short line are written. A line that has all

@@ -27,7 +27,7 @@ The bench entry of the design description:
     "bench": {"top": "frltx_tb", "files": ["model/frltx_model_pkg.sv", "tb/frltx_tb_pkg.sv", "tb/frltx_tb.sv"],
               "inc": ["tb"], "plusargs": ["+test=formats", "+test=lanes3", "+test=long_lines", "+test=buffers",
               "+test=packets", "+test=resets", "+test=reset_phases", "+test=registers", "+test=workload",
-              "+test=random +seed=1", "+test=random +seed=2"]}
+              "+test=testmode", "+test=random +seed=1", "+test=random +seed=2"]}
 
 Run each entry from the root, for example `build/tb/obj/bench +test=workload +period_ns=1`. `+verbose` prints
 each register access and line start.
@@ -41,15 +41,16 @@ The latency test builds the same way with `tests/latency/frltx_latency_tb.sv` in
 | --- | --- |
 | formats | 4:4:4, 4:2:2, 4:2:0 at 8, 10 and 12 bits, DSC with odd byte counts, one-beat lines, WIDTH low bits, back-to-back packets, lines and islands both waiting |
 | lanes3 | three lanes in four modes with pacing, an 8K line, refused LINK, VIDEO, WIDTH and PACE writes while enabled |
-| long_lines | 6,450-, 4,773- (4:2:0 and DSC) and three 8,640-character lines |
-| buffers | line and packet buffers full under pacing, paced rate, deep burst, starved mapper, full rate |
-| packets | early tlast, three-beat packet, 300 beats without tlast, 20 packets after, a pix reset after each beat of a packet, lines one beat short and long, vid_sol inside a line, beats outside lines, ERRORS |
-| resets | each reset alone in traffic in four and three lanes, first accesses after each reset, lane-count write while running, frl reset with frl_clk stopped |
+| long_lines | 6,450-, 4,773- (4:2:0 and DSC) and three 8,640-character lines, 1,080-word lines cut after more than 1,024 words by vid_eol and by vid_sol |
+| buffers | line and packet buffers full under pacing, paced rate, deep burst, starved mapper, full rate, pacing at 7 characters in 3 cycles, the beats taken while the link is disabled |
+| packets | early tlast, three-beat packet, 300 beats without tlast, 20 packets after, a pix reset after each beat of a packet, lines one beat short and long, vid_sol inside a line, beats outside lines, ERRORS, lines cut early by vid_eol and by vid_sol |
+| resets | each reset alone in traffic in four and three lanes, first accesses after each reset, lane-count write while running, frl reset with frl_clk stopped, reset pulses shorter than a clock period |
 | reset_phases | each reset at ten phases of its clock in traffic |
-| registers | reset values, masks, PSLVERR cases, ignored address bits, enable cleared and set at once, disable in mid-line and a new mode |
+| registers | reset values, masks, PSLVERR cases, ignored address bits, enable cleared and set at once, disable in mid-line and a new mode, a format write inside a run of consecutive writes |
 | workload | 8K 4:2:0 12-bit video with packets, then DSC; prints `FIGURE link_chars_per_kcycle` and `FIGURE cycles` |
+| testmode | slow capture on scan_clk, an at-speed frl capture of exactly two cycles, frl and apb resets in test mode |
 | random | random modes, gaps, malformed packets and disturbances |
 
-Every run decodes `phy_data` and `phy_lane_en` each cycle and checks framing, parity, scrambling, the data slot
+The testmode run toggles scan_clk with a 10 ns period. Every run decodes `phy_data` and `phy_lane_en` each cycle and checks framing, parity, scrambling, the data slot
 grammar, every line and packet against the model, the turn rule, blanking while work waits, the video count of
 each unit, pacing, buffer fill, reset behaviour of the ports and the registers it reads.
