@@ -62,6 +62,9 @@ if grep -q "output.*scan_out" "$work/in/netlist.v"; then
 fi
 
 # Write the job
+# Registers are free, as in mode settled, because synthesis merges equal registers and the ASAP7
+# flops store the complement of their data, so a pairing one to one fails. The test inputs are
+# held at their functional values, which shuts the scan side of both clock controllers.
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -69,19 +72,15 @@ input_paths:
 verilog_design1_top: 'frltx'
 verilog_design2_top: 'frltx'
 liberty_files: [$(IFS=,; echo "${listed[*]}")]
-mode: replace
-golden_x: free
+mode: settled
 coarse_cells: true
 clock: [frl_clk, pix_clk, apb_clk, scan_clk]
 control_rule: off
 hints: ['in/stages']
-constants: {scan_en: 0}
-reset: {frl_rst_n: 0, pix_rst_n: 0, apb_rst_n: 0}
-reset_cycles: 4
-unset_registers: chosen_after_reset
+constants: {scan_en: 0, test_mode: 0, test_capture_frl: 0, test_capture_pix: 0}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-budget_wall_s: 1500
+budget_wall_s: 600
 threads: 8
 JOB
 
