@@ -444,7 +444,7 @@ module cb_mapper
       if (start_line) begin
         line_left <= desc_len;
       end else begin
-        line_left <= left_choice[video_count];
+        line_left <= video_count[2] ? left_choice[4] : left_choice[video_count[1:0]];
       end
       if (start_island) begin
         packet_left <= 5'(PACKET_CHARS);
@@ -489,7 +489,7 @@ module cb_mapper
     if (!rst_n || !running || !pace_enable) begin
       credit <= '0;
     end else begin
-      credit <= credit_choice[video_count];
+      credit <= video_count[2] ? credit_choice[4] : credit_choice[video_count[1:0]];
     end
   end
 
