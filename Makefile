@@ -137,7 +137,7 @@ equivalence: $(FLOW)/equivalence/pass
 # Constraints and taps before routing
 early: $(FLOW)/6_place_detail.def
 	@echo "flow: early sign-off of the placed design"
-	signoff run $(SIGNOFF) --early $(FLOW)/6_place_detail.def
+	signoff run $(SIGNOFF) --early $(FLOW)/6_place_detail.def --out build/signoff/early
 
 # Floorplan and scan check
 check_floorplan: $(FLOW)/6_place_detail.odb
@@ -146,7 +146,7 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 
 # Design and bench sign-off
 signoff_design:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/design
 
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
@@ -162,11 +162,26 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck
 
-# Floorplan check on a bad layout
+# Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
-	@echo "tests: floorplan check on a layout with an unmirrored macro"
+	@echo "tests: floorplan check on bad layouts"
 	ROUTER="$(ROUTE_CHECK)" tests/check_floorplan/run $(FLOW)/6_place_detail.def $(FLOW)/tests/check_floorplan
 
-tests: test_check_floorplan
+# Clock controller pulses
+test_occ:
+	@echo "tests: clock controller pulses"
+	tests/occ/run build/tests/occ
+
+# Read-to-pin latency
+test_latency:
+	@echo "tests: read-to-pin latency"
+	tests/latency/run build/tests/latency
+
+# Four-state reset check
+test_xcheck:
+	@echo "tests: four-state reset check"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck
+
+tests: test_check_floorplan test_occ test_latency test_xcheck

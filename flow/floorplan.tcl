@@ -2,19 +2,131 @@
 
 source flow/open.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find an instance's area after the scan swap
+# Plain flops count at the size of the scan twins that replace them, apart from the clock
+# controllers' own.
+proc scan_area {inst} {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour] && ![string match u_occ_* [$inst getName]]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}
+}
+
+# Measure the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macro_width 0.0
+set macro_height 0.0
+set macro_rows 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [scan_area $inst]}]
+        continue
+    }
+    set macro_area [expr {$macro_area + [scan_area $inst]}]
+    set macro_width [expr {max($macro_width, [$master getWidth] / double($dbu))}]
+    set macro_height [expr {max($macro_height, [$master getHeight] / double($dbu))}]
+    incr macro_rows [expr {int(ceil(([$master getHeight] / double($dbu) + 2 * $macro_halo) / $row_height))}]
+}
+puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 of macros" $cell_area $macro_area]
+
+# Size the core
+# Cells with the buffer allowance, taps and macros fill the target share of a core of the target
+# aspect ratio. Each row takes two endcaps, two more for each macro that cuts it, and a tap every
+# second tap distance, so the tap estimate follows the core and is found in a few rounds.
+set tap_master [$db findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * double([$tap_master getHeight]) / ($dbu * $dbu)}]
+set tap_estimate 0.0
+for {set round 0} {$round < 5} {incr round} {
+    set core_area [expr {((1 + $buffer_allowance) * $cell_area + $tap_estimate + $macro_area) / $target_utilisation}]
+    set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+    set rows [expr {$core_height / $row_height}]
+    set row_taps [expr {2 + $aspect_ratio * $core_height / (2 * $tap_distance)}]
+    set tap_estimate [expr {($rows * $row_taps + 2 * $macro_rows) * $tap_area}]
+}
+set core_rows [expr {int(round($core_height / $row_height))}]
+set core_sites [expr {int(round($aspect_ratio * $core_rows * $row_height / $site_width))}]
+puts [format "floorplan: (%.1f x %.2f + %.1f taps + %.1f) / %.2f = %.0f um2" \
+    $cell_area [expr {1 + $buffer_allowance}] $tap_estimate $macro_area $target_utilisation $core_area]
 
 # Make the core and rows
 initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_right - $core_left}]
-puts "floorplan: core [format %.2f $core_width] x [format %.2f [expr {$core_top - $core_bottom}]] um"
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "floorplan: core %d rows of %d sites, %.2f x %.2f um, %.3f to 1" \
+    $core_rows $core_sites $core_width $core_height [expr {$core_width / $core_height}]]
+
+# Share the logic between the domains
+# Every register of a clock belongs to its domain, and the macros and the buffers' own registers
+# to the macro band. Each gate then joins the domain of the first register whose inputs it reaches, walking
+# back from the pix, frl and apb registers in turn.
+set owner [dict create]
+set queue {}
+foreach clock {pix_clk frl_clk apb_clk} {
+    foreach cell [all_registers -clock $clock -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[dict exists $owner [$inst getName]]} continue
+        set domain $clock
+        if {[regexp {^u_(line|packet)_buffer} [$inst getName]]} {
+            set domain band
+        }
+        dict set owner [$inst getName] $domain
+        lappend queue $inst
+    }
+}
+while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    set domain [dict get $owner [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set source [$driver getInst]
+        if {[dict exists $owner [$source getName]] || [[$source getMaster] isBlock]} continue
+        dict set owner [$source getName] $domain
+        lappend queue $source
+    }
+}
+set domain_area [dict create pix_clk 0.0 frl_clk 0.0 apb_clk 0.0 band 0.0]
+dict for {name domain} $owner {
+    if {[[[$block findInst $name] getMaster] isBlock]} continue
+    dict set domain_area $domain [expr {[dict get $domain_area $domain] + [scan_area [$block findInst $name]]}]
+}
+dict for {domain area} $domain_area {
+    puts [format "floorplan: %.1f um2 of cells in %s" $area $domain]
+}
+
+# Place the regions
+# The band holds two macro rows at a pitch of one macro and its channel. The pix logic takes the
+# core west of the band, and the frl logic and the register file the core east of it, each side
+# in proportion to its area, so both fill to the same density.
+set pitch [expr {round(($macro_width + $macro_channel) / $site_width) * $site_width}]
+set band_width [expr {5 * $pitch}]
+set west_area [dict get $domain_area pix_clk]
+set east_area [expr {[dict get $domain_area frl_clk] + [dict get $domain_area apb_clk]}]
+set west_width [expr {($core_width - $band_width) * $west_area / ($west_area + $east_area)}]
+set band_left [expr {$core_left + round($west_width / $site_width) * $site_width}]
+set band_right [expr {$band_left + $band_width}]
+set side_density [expr {(1 + $buffer_allowance) * ($west_area + $east_area) / (($core_width - $band_width) * $core_height)}]
+set gap [expr {$core_height - 2 * $macro_height - 2 * $macro_halo}]
+set band_density [expr {(1 + $buffer_allowance) * [dict get $domain_area band] / ($gap * $band_width)}]
+puts [format "floorplan: pix region %.2f um wide, band %.2f to %.2f um, frl region %.2f um wide, sides at %.0f%%" \
+    [expr {$band_left - $core_left}] $band_left $band_right [expr {$core_right - $band_right}] [expr {100 * $side_density}]]
+puts [format "floorplan: %.2f um between the macro rows, %.1f um2 of buffer logic there at %.0f%%" \
+    $gap [dict get $domain_area band] [expr {100 * $band_density}]]
 
 # Find the macros
 # Each register file is named by its buffer and its index in the generate loop.
@@ -33,8 +145,6 @@ if {[dict size $macros] != 10} {
 # Place the two macro rows
 # Each row fills the band from its west end, one macro and its channel to each pitch. Every macro
 # is mirrored so that its pins face east into its own channel.
-set band_left [expr {$core_left + [lindex $macro_band 0] * $core_width}]
-set pitch [expr {([lindex $macro_band 1] - [lindex $macro_band 0]) * $core_width / 5.0}]
 foreach {row order} [list north $north_row_order south $south_row_order] {
     set column 0
     foreach key $order {
@@ -42,7 +152,7 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         set master [$inst getMaster]
         set width [expr {[$master getWidth] / double($dbu)}]
         set height [expr {[$master getHeight] / double($dbu)}]
-        set x [expr {round(($band_left + $column * $pitch) / $site_width) * $site_width}]
+        set x [expr {$band_left + $column * $pitch}]
         if {$row eq "north"} {
             set y [expr {$core_top - $height}]
         } else {
@@ -122,18 +232,23 @@ set west_pins [concat [bits pkt_tdata 64] {pkt_tvalid pkt_tready pkt_tlast pix_c
 spread $west_pins west $west_span $side_pin_layer
 
 # Place the scan and test pins
+# Test pins stand over the pix region and the register port over the frl region, clear of the
+# north macro row.
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set test_pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend test_pins scan_en test_mode test_capture_frl test_capture_pix
-spread $test_pins north $north_test_span $top_pin_layer
+spread $test_pins north [list [expr {($core_left + $north_pin_margin) / $die_width}] \
+    [expr {($band_left - $north_pin_margin) / $die_width}]] $top_pin_layer
 
 # Place the register port
 # The register file sits north-east, east of the north macro row and under these pins.
 set apb_pins [concat {apb_clk apb_rst_n scan_clk apb_psel apb_penable apb_pwrite} [bits apb_paddr 12] \
     [bits apb_pwdata 32] [bits apb_prdata 32] {apb_pready apb_pslverr}]
-spread $apb_pins north $north_apb_span $top_pin_layer
+spread $apb_pins north [list [expr {($band_right + $north_pin_margin) / $die_width}] \
+    [expr {($core_right - $north_pin_margin) / $die_width}]] $top_pin_layer
 
 # Check every port is placed
 foreach bterm [$block getBTerms] {

@@ -26,15 +26,14 @@ lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/f
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDFL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
 
 # Floorplan
-# The core is sized from the scan-swapped netlist with taps and an allowance for the tree and
-# repair buffers, at 52% with macros, 1.6 times as wide as tall.
+# The floorplan stage sizes the core from the netlist, so only the targets stand here.
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set core_rows 414
-set core_sites 3315
+set target_utilisation 0.52
+set aspect_ratio 1.6
 set core_margin 2.0
-set macro_band {0.30 0.70}
+set macro_channel 6.0
 set macro_halo 1.0
 set channel_blockage_soft 1
 set north_row_order {packet_buffer.0 line_buffer.0 line_buffer.1 line_buffer.2 line_buffer.3}
@@ -42,13 +41,19 @@ set south_row_order {packet_buffer.1 line_buffer.4 line_buffer.5 line_buffer.6 l
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Allow for buffers still to come
+# Taken as a share of the scan netlist's cell area. On the pass that sized the core, repair at
+# placement added 4.8%, the tree trial 1.4% and hold repair at both corners 4.4%. The rest is kept
+# for repair after routing.
+set buffer_allowance 0.15
+
 # Pins
+# The north pins keep this margin from the macro band, whose place the floorplan derives.
 set side_pin_layer M4
 set top_pin_layer M5
 set west_span {0.04 0.96}
 set east_span {0.04 0.96}
-set north_test_span {0.03 0.28}
-set north_apb_span {0.72 0.98}
+set north_pin_margin 2.0
 
 # Routing layers
 set signal_layers M2-M7

@@ -41,7 +41,11 @@ set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, %.3f to 1" $core_width $core_height $aspect]
 
 # Check the utilisation
-# Cells, taps and macros over the core. Tree and repair buffers still to come take it to 52%.
+# Cells, taps and macros over the core, which the routed block must bring to the specification's
+# 52%. On the pass that sized the core, the tree trial and hold repair added 1.4 points after
+# placement, and the buffer allowance keeps 1.0 point more for repair after routing. A placed
+# figure over 50.6% therefore ends past 52% before routing, and one under 49.0% stays more than
+# half a point short of it after routing.
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
@@ -58,8 +62,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilisation [expr {$utilisation >= 0.40 && $utilisation <= 0.52}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilisation}] $cell_area $macro_area]
+verdict utilisation [expr {$utilisation >= 0.490 && $utilisation <= 0.506}] \
+    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2), 49.0%% to 50.6%% allowed" [expr {100 * $utilisation}] $cell_area $macro_area]
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # Find the macros
@@ -74,11 +78,11 @@ verdict macro_count [expr {[dict size $macros] == 10}] "[dict size $macros] regi
 
 # Check orientation and rows
 # Every macro is mirrored, so its pins face east, and each row is flush with its core edge in the
-# order of the settings, inside the macro band.
-set band_left [expr {[$core xMin] + [lindex $macro_band 0] * [$core dx]}]
-set band_right [expr {[$core xMin] + [lindex $macro_band 1] * [$core dx]}]
+# order of the settings. Both rows start at the same x, with one macro and its channel to each pitch.
+set pitch [expr {round(([[[dict get $macros line_buffer.0] getMaster] getWidth] / double($dbu) + $macro_channel) / $site_width) * $site_width * $dbu}]
+set row_start [[[dict get $macros [lindex $north_row_order 0]] getBBox] xMin]
 foreach {row order} [list north $north_row_order south $south_row_order] {
-    set last_x -1
+    set column 0
     foreach key $order {
         if {![dict exists $macros $key]} {
             verdict "row $row" 0 "$key missing"
@@ -93,11 +97,10 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         } else {
             set flush [expr {[$box yMin] == [$core yMin]}]
         }
-        set inside [expr {[$box xMin] >= $band_left - $dbu && [$box xMax] <= $band_right + $dbu}]
-        set ordered [expr {[$box xMin] > $last_x}]
-        verdict "row $key" [expr {$flush && $inside && $ordered}] \
-            [format "%s row at x %.2f um, flush %d, in band %d, in order %d" $row [expr {[$box xMin] / double($dbu)}] $flush $inside $ordered]
-        set last_x [$box xMin]
+        set pitched [expr {abs([$box xMin] - $row_start - $column * $pitch) <= 1}]
+        verdict "row $key" [expr {$flush && $pitched}] \
+            [format "%s row at x %.2f um, flush %d, on pitch %d" $row [expr {[$box xMin] / double($dbu)}] $flush $pitched]
+        incr column
     }
 }
 

@@ -35,3 +35,41 @@ hold = { scan_en = 0, test_mode = 0, test_capture_frl = 0, test_capture_pix = 0 
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan and the first placement"
+
+# clock controller registers
+# In shift the clock controllers' own registers still run on the PLL clocks, so both clocks stay
+# in the shift constraints with their functional uncertainty.
+[[timing.clock]]
+name = "frl_clk"
+modes = ["shift"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "pix_clk"
+modes = ["shift"]
+period_ns = 1.6835
+uncertainty_ns = [0.010, 0.0505]
+
+# port drive and load, every mode
+# Each input is driven by a BUFx4 and each output carries 4 fF, as the constraints set.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# APB in capture
+# apb_clk is parked in test, so the tester drives and strobes the register port on scan_clk.
+[[timing.port]]
+name = "apb_p*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# every port in shift
+# The tester drives and strobes every port 3 ns after the scan_clk edge.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
