@@ -162,7 +162,7 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -184,4 +184,9 @@ test_xcheck:
 	@echo "tests: four-state reset check"
 	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck
 
-tests: test_check_floorplan test_occ test_latency test_xcheck
+# Scan shift and capture through every chain of the placed netlist
+test_scan: $(FLOW)/6_place_detail.v
+	@echo "tests: scan shift and capture"
+	SIMULATOR="$(SIMULATE)" tests/scan/run build/tests/scan
+
+tests: test_check_floorplan test_occ test_latency test_xcheck test_scan
