@@ -63,8 +63,8 @@ First review
      - serious
      - Packets have a fixed beat count. A packet with ``pkt_tlast`` elsewhere is dropped and counted,
        and after a missing ``pkt_tlast`` the ingress discards to the next one.
-     - bench: a pix reset at each beat, a three-beat packet and 300 beats without ``pkt_tlast``, then 20
-       legal packets intact
+     - bench: a pix reset at each beat, a three-beat packet and 300 beats without ``pkt_tlast`` (the
+       discard ends at the next ``pkt_tlast``, so the 300 end with one), then 20 legal packets intact
    * - R7
      - With ``pix_rst_n`` asserted 0.5 ns after an edge, ``vid_ready`` stayed high to the next edge and
        a beat was lost. With frl_clk stopped, ``phy_lane_en`` stayed high through the reset.
@@ -179,3 +179,31 @@ Second review
      - A timing run for each OCC without case analysis on the PLL gate's enable, checking its gating
        setup and hold at both corners, and the pulse simulation repeated with extracted delays.
      - not built yet: listed in the pending list
+
+Changes after the first placement
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The netlist came to 17,908 cells and about 2,600 um2, a third of the estimate, so the 179 x 112 um
+       outline placed at 27% against the specification's 52%.
+     - serious
+     - The outline is computed from the measured netlist, taps and a 15% buffer allowance, 133.9 x 83.7
+       um. The macro rows keep their arrangement, and the band takes 54% of the width. Two rows of
+       33.6 um leave 14.5 um between them for the write side and hold buffers.
+     - floorplan check in CI (utilisation window, aspect, rows, pins), routed utilisation in the run
+       records
+   * - A2
+     - With the smaller outline the band's share of 30 to 70% can no longer hold five macros with their
+       channels.
+     - minor
+     - The regions are split from the measured logic areas of each domain: pix 21%, band 54%, frl 25%.
+     - floorplan script and check

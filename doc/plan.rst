@@ -523,33 +523,43 @@ Floorplan
 ---------
 
 Utilisation is counted on the routed block, so the outline is sized from the scan-swapped netlist plus
-taps and an allowance for tree and repair buffers: core area = (cell area + macro area) / 0.52, and
-width = 1.6 x height. The macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um2. The first estimate
-of 7,700 um2 of cells gives a core of about 20,000 um2, 179 x 112 um. The first full pass measures the
-real figure, and the outline is fixed from it when the RTL is frozen.
+taps and an allowance for tree and repair buffers: core area = (cell area x 1.15 + tap area + macro
+area) / 0.52, and width = 1.6 x height. The floorplan stage measures these areas from the netlist each
+time it runs. The macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um2. The first estimate of
+7,700 um2 of cells gave a core of 179 x 112 um, but the design came to about a third of that, and the
+first placement in that outline reached only 27%.
+
+With ``ACC_WIDTH`` at 768 the synthesised netlist has 17,908 cells, 2,619 um2 when every flop is counted
+at its scan flop's size. With 117 um2 of taps, the core is (2,619 x 1.15 + 117 + 2,715) / 0.52 =
+11,239 um2, or 133.9 x 83.7 um (310 rows of 2,480 sites). The allowance of 15% is taken from the first
+full placement, where repair at placement added 4.8% of cell area, the tree 1.4% and hold repair at both
+corners 4.4%, which leaves about one point of utilisation for repair after routing.
 
 .. list-table::
    :header-rows: 1
 
    * - region, west to east
+     - width
      - contents
-   * - 0 to 30%
+   * - 0 to 28.7 um
+     - 21%
      - pix domain: formatter and packet ingress beside their pins, pix OCC at the pix_clk pin
-   * - 30 to 70%
+   * - 28.7 to 100.6 um
+     - 54%
      - macro band. North row flush with the north core edge: packet buffer macro 0, then line-buffer bank
        A (macros 0 to 3). South row flush with the south edge: packet buffer macro 1, then bank B (macros
-       4 to 7). All are mirrored so that their pins face east, each with a channel of about 6 um east of
-       it for its read registers, and a 1 um halo. The space between the rows holds the write-side
+       4 to 7). All are mirrored so that their pins face east, each with a channel of 6 um east of it for
+       its read registers, and a 1 um halo. The 14.5 um between the rows holds the write-side
        registers, hold buffers and the pointer crossings.
-   * - 70 to 100%
+   * - 100.6 to 133.9 um
+     - 25%
      - frl domain: unpacker at the macro band, mapper, RS generator, then the four lane tails along the
-       east edge from lane 0 in the south to lane 3 in the north, frl OCC at the frl_clk pin
-   * - north-east
-     - register file under the APB pins, east of the north macro row
+       east edge from lane 0 in the south to lane 3 in the north, frl OCC at the frl_clk pin, and the
+       register file in the north-east under the APB pins
 
-Five mirrored macros with 6 um channels take 5 x (8.36 + 6) = 71.8 um of the 71.6 um band, and the rows
-leave 112 - 2 x 33.6 = 44.8 um between them. The channels get soft placement blockages except for their
-read registers.
+The split of the two sides follows the measured areas of the logic of each domain (pix 1,031 um2, frl
+1,126 um2, apb 72 um2). Five mirrored macros with their channels take 5 x (8.36 + 6) = 71.8 um, and the
+channels get soft placement blockages except for their read registers.
 
 Pins: the PHY bus on the east edge in lane order from south to north, lane 0 first, each lane as
 ``phy_data[12n]`` to ``phy_data[12n+11]`` and then ``phy_lane_en[n]``, with ``frl_clk`` and ``frl_rst_n``
@@ -593,6 +603,7 @@ Size
 ----
 
 ``ACC_WIDTH``, the formatter's accumulator width, is the size parameter: 512 bits planned, 384 to 768
-accepted. It sets only the formatter's buffering, since the link sets the throughput. Its value is chosen
-from the first synthesis to bring the placed block nearest 47,000 instances, and the run records give the
-counts.
+accepted. It sets only the formatter's buffering, since the link sets the throughput. The first synthesis
+at 512 gave 16,719 cells, and 768 adds about 1,300, so ``ACC_WIDTH`` is 768, the value that comes nearest
+the estimate of 47,000 placed instances. The block then places about 23,000 instances, taps included. The
+run records give the counts.
