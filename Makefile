@@ -137,7 +137,7 @@ equivalence: $(FLOW)/equivalence/pass
 # Constraints and taps before routing
 early: $(FLOW)/6_place_detail.def
 	@echo "flow: early sign-off of the placed design"
-	signoff run $(SIGNOFF) --early $(FLOW)/6_place_detail.def --out build/signoff/early
+	signoff run $(SIGNOFF) -j 6 --early $(FLOW)/6_place_detail.def --out build/signoff/early
 
 # Floorplan and scan check
 check_floorplan: $(FLOW)/6_place_detail.odb
@@ -146,7 +146,7 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 
 # Design and bench sign-off
 signoff_design:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/design
+	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,mutants --out build/signoff/design
 
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
