@@ -18,6 +18,8 @@ module reset_sync (
   end
 
   // Pass the pin straight through in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stage_q[1];
+  // The stages are clear whenever the pin is low, so an OR serves as the bypass select, and the pin
+  // then reaches the domain only through the test_mode gate, which case analysis cuts in func.
+  assign rst_n_out = stage_q[1] | (test_mode & rst_n_in);
 
 endmodule
