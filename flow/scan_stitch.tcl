@@ -83,19 +83,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Keep synchronisers off the chain ends
 # A chain that ended on a synchroniser's first stage would carry a metastable value to scan_out,
-# so such a flop swaps places with the nearest one before it that is not.
+# and one that left a tree there would carry it into a lockup latch. Such a flop swaps places
+# with the nearest one before it on the same tree that is not a first stage.
 proc first_stage {inst} {
     regexp {sync_q\\?\[0\\?\]} [$inst getName]
 }
 set reordered {}
 foreach flops $chains {
     set end [expr {[llength $flops] - 1}]
-    if {[first_stage [lindex $flops $end]]} {
-        for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
-            if {![first_stage [lindex $flops $i]]} {
-                set held [lindex $flops $end]
-                lset flops $end [lindex $flops $i]
-                lset flops $i $held
+    for {set i 0} {$i <= $end} {incr i} {
+        set here [lindex $flops $i]
+        set tree [tree_root [$here findITerm CLK]]
+        if {$i < $end && [tree_root [[lindex $flops [expr {$i + 1}]] findITerm CLK]] eq $tree} {
+            continue
+        }
+        if {![first_stage $here]} {
+            continue
+        }
+        for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+            set other [lindex $flops $j]
+            if {[tree_root [$other findITerm CLK]] ne $tree} {
+                break
+            }
+            if {![first_stage $other]} {
+                lset flops $i $other
+                lset flops $j $here
                 break
             }
         }
