@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/frltx.v"
-def = "build/flow/6_place_detail.def"
+def = "build/flow/11_final.def"
+gds = "build/flow/11_final.gds"
 
 # SRAM macros with models of their LEF pins
 [[macro]]
@@ -73,3 +74,64 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Scan outputs
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture"]
+reason = "scan_out is read only while shifting, when every chain runs on scan_clk"
+
+# Crossings between the frl, pix and apb domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_buffer.wr_gray_q", "u_line_buffer.rd_gray_q", "u_line_buffer.desc_wr_gray_q", "u_line_buffer.desc_free_gray_q", "u_packet_buffer.committed_gray", "u_packet_buffer.released_gray", "u_regs.drops_gray_q", "u_regs.short_gray_q", "u_regs.long_gray_q"]
+reason = "pointers and counts in Gray code, one bit changing at a time, each bit into its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_buffer.pix_req_q", "u_line_buffer.pix_ack_q", "u_line_buffer.frl_req_q", "u_line_buffer.frl_ack_q", "u_line_buffer.busy_q", "u_regs.frl_req_q", "u_regs.frl_ack_q", "u_regs.frl_ask_q", "u_regs.pix_req_q", "u_regs.pix_ack_q", "u_regs.pix_ask_q", "u_mapper.running"]
+reason = "four-phase flush and configuration handshakes and single status bits, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.link_enable", "u_regs.lanes3", "u_regs.pace_rate", "u_regs.pace_burst", "u_regs.pace_enable", "u_regs.format", "u_regs.depth", "u_regs.width"]
+reason = "configuration held stable by the register file while its request is high, taken when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_buffer.desc_mem_q"]
+reason = "descriptor FIFO words, read only behind the synchronised Gray write pointer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["frl_rst_n", "pix_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only its domain's reset synchroniser, asserted at once and released in step with the clock"
+
+[[crossing]]
+scheme = "other"
+from = ["frl_rst_n", "pix_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronisers, and the tester holds every reset static through a pattern"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["test_capture_frl", "test_capture_pix"]
+modes = ["shift", "capture"]
+reason = "the tester holds the capture selects static through a pattern"
+
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "the register map ignores the byte offset and has no field in write data bits 30 to 24"
