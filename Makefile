@@ -16,6 +16,7 @@ COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC)
 SIGNOFF := signoff/frltx.toml
 
 .PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+	cts repair route fill final gds views measure signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
@@ -119,6 +120,129 @@ $(FLOW)/7_cts_trial.odb: $(FLOW)/7_cts_trial.sum
 
 cts_trial: $(FLOW)/7_cts_trial.odb
 
+# Stages behind the tree read every mode at both corners
+LATE := flow/open_scenes.tcl $(MODES)
+
+# Clock tree
+$(FLOW)/7_cts.sum: $(FLOW)/6_place_detail.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/7_cts.odb: $(FLOW)/7_cts.sum
+	$(call route,cts)
+
+cts: $(FLOW)/7_cts.odb
+
+# Timing repair
+$(FLOW)/8_repair.sum: $(FLOW)/7_cts.odb FORCE
+	$(call stamp,$@,$< flow/repair.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
+
+$(FLOW)/8_repair.odb: $(FLOW)/8_repair.sum
+	$(call route,repair)
+
+repair: $(FLOW)/8_repair.odb
+
+# Routing
+$(FLOW)/9_route.sum: $(FLOW)/8_repair.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
+
+$(FLOW)/9_route.odb: $(FLOW)/9_route.sum
+	$(call route,route)
+
+route: $(FLOW)/9_route.odb
+
+# Fill
+$(FLOW)/10_fill.sum: $(FLOW)/9_route.odb FORCE
+	$(call stamp,$@,$< flow/fill.tcl $(COMMON) $(ROUTE_STAGE))
+
+$(FLOW)/10_fill.odb: $(FLOW)/10_fill.sum
+	$(call route,fill)
+
+fill: $(FLOW)/10_fill.odb
+
+# Final layout, DEF and netlist
+$(FLOW)/11_final.sum: $(FLOW)/10_fill.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
+
+$(FLOW)/11_final.odb: $(FLOW)/11_final.sum
+	$(call route,final)
+
+$(FLOW)/11_final.def $(FLOW)/11_final.v: $(FLOW)/11_final.odb
+
+final: $(FLOW)/11_final.odb
+
+# GDS
+$(FLOW)/11_final_gds.sum: $(FLOW)/11_final.def FORCE
+	$(call stamp,$@,$< flow/gds.py)
+
+$(FLOW)/11_final.gds: $(FLOW)/11_final_gds.sum
+	@echo "flow: GDS merge started"
+	@start=$$(date +%s); \
+	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/11_final.def -rd gds_file=$@ \
+	-rd allow_empty=fakeregfile > $(LOGS)/gds.log 2>&1 \
+	|| { tail -20 $(LOGS)/gds.log; echo "flow: GDS merge FAILED"; exit 1; }; \
+	echo "flow: GDS merge done in $$(( $$(date +%s) - start )) s"
+
+gds: $(FLOW)/11_final.gds
+
+# Hand-off views
+# Each corner's timing view and SPEF come from a session that reads that corner alone.
+VIEWS := build/views
+VIEW_CORNERS := slow fast
+
+$(VIEWS)/views.sum: $(FLOW)/11_final.odb FORCE
+	$(call stamp,$@,$< flow/view_timing.tcl flow/view_abstract.tcl $(COMMON) $(MODES))
+
+$(VIEWS)/frltx.lef: $(VIEWS)/views.sum
+	@mkdir -p $(LOGS)
+	@echo "views: abstract, pin order, constraints and netlist"
+	@FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) VIEWS=$(VIEWS) $(ROUTE_CHECK) flow/view_abstract.tcl > $(LOGS)/view_abstract.log 2>&1 \
+	|| { tail -20 $(LOGS)/view_abstract.log; echo "views: abstract FAILED"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	echo "views: timing model and parasitics at the $$corner corner"; \
+	FLOW_BUILD=$(FLOW) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(ROUTE_CHECK) flow/view_timing.tcl > $(LOGS)/view_timing_$$corner.log 2>&1 \
+	|| { tail -20 $(LOGS)/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
+	done
+
+$(VIEWS)/frltx.gds: $(FLOW)/11_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/frltx.lef $(VIEWS)/frltx.gds
+
+# Own measurements of the routed block
+# Insertion delay and skew, cell share and outline, and the clock controllers' gating checks.
+MEASURE := build/measure
+
+measure: views
+	@mkdir -p $(MEASURE)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do for mode in func capture; do \
+	echo "measure: clock trees, $$mode mode, $$corner corner"; \
+	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/clock_tree_figures.tcl > $(MEASURE)/clock_trees_$${mode}_$$corner.log 2>&1 || status=1; \
+	grep "clock_tree_figures:" $(MEASURE)/clock_trees_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	echo "measure: cell share and outline"; \
+	CHECK_LAYOUT=$(FLOW)/11_final.def $(ROUTE_CHECK) scripts/cell_figures.tcl > $(MEASURE)/cells.log 2>&1 || status=1; \
+	grep "cell_figures:" $(MEASURE)/cells.log || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+	echo "measure: clock controller gates, $$corner corner"; \
+	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_SDC=constraints/frltx_capture.sdc $(ROUTE_CHECK) scripts/occ_gating.tcl > $(MEASURE)/occ_gating_$$corner.log 2>&1 || status=1; \
+	grep "occ_gating:" $(MEASURE)/occ_gating_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Sign-off of the routed block
+# The command runs whole in its default folder, and the own measurements and their tests on bad
+# inputs follow even when it fails, so that one run gives every figure.
+signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory test_measure || status=1; \
+	exit $$status
+
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/equivalence.sum: $(FLOW)/6_place_detail.v FORCE
 	$(call stamp,$@,$< $(RTL) tools/equivalence.sh)
@@ -189,4 +313,12 @@ test_scan: $(FLOW)/6_place_detail.v
 	@echo "tests: scan shift and capture"
 	SIMULATOR="$(SIMULATE)" tests/scan/run build/tests/scan
 
-tests: test_check_floorplan test_occ test_latency test_xcheck test_scan
+tests: test_check_floorplan test_occ test_latency test_xcheck
+
+# Own measurements on bad layouts
+# These need the routed block, so they run with the sign-off and not in CI.
+.PHONY: test_measure
+
+test_measure: views
+	@echo "tests: own measurements on bad inputs"
+	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(FLOW) $(VIEWS) build/tests/measure test_scan

@@ -26,11 +26,38 @@ proc check_supplies {stage {legal 1}} {
 }
 
 # Fail on unconstrained endpoints
+# Once port budgets take a reference pin on the tree, the timer also lists input ports that drive
+# nothing, though no path starts there. Those are dropped, and every other entry fails.
 proc check_constraints {stage} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops}
-    set text [string trim $text]
-    if {$text ne ""} {
-        puts $text
+    set groups {}
+    set header ""
+    foreach line [split [string trim $text] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![string match " *" $line]} {
+            set header $line
+            dict set groups $header {}
+            continue
+        }
+        set name [string trim $line]
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1 && [get_property $port direction] eq "input" &&
+            ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            puts "$stage: input $name drives nothing"
+            continue
+        }
+        dict lappend groups $header $name
+    }
+    set faults 0
+    dict for {header names} $groups {
+        if {![llength $names]} continue
+        puts $header
+        foreach name $names {
+            puts "  $name"
+        }
+        incr faults [llength $names]
+    }
+    if {$faults} {
         error "$stage: the constraints leave endpoints or registers untimed"
     }
     puts "$stage: every endpoint is constrained"

@@ -142,9 +142,28 @@ if {[dict size $macros] != 10} {
     error "floorplan: found [dict size $macros] macros, expected 10"
 }
 
+# Find how far a macro's pins lie off the M4 tracks
+# Returns the distance in database units from the centre of the macro's first M4 pin, placed at
+# the given height, up to the next track below it.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+foreach {track_origin track_count track_step} [$m4_grid getGridPatternY 0] break
+proc track_offset {master y} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M4"} continue
+            set centre [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            return [expr {($centre - $::track_origin) % $::track_step}]
+        }
+    }
+    error "floorplan: [$master getName] has no M4 signal pin"
+}
+
 # Place the two macro rows
 # Each row fills the band from its west end, one macro and its channel to each pitch. Every macro
-# is mirrored so that its pins face east into its own channel.
+# is mirrored so that its pins face east into its own channel. The router reaches a macro's pins
+# only along M4 tracks, so each macro then moves inward from its core edge by less than one track
+# pitch until its pins lie on them.
 foreach {row order} [list north $north_row_order south $south_row_order] {
     set column 0
     foreach key $order {
@@ -154,9 +173,11 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         set height [expr {[$master getHeight] / double($dbu)}]
         set x [expr {$band_left + $column * $pitch}]
         if {$row eq "north"} {
-            set y [expr {$core_top - $height}]
+            set y [expr {round(($core_top - $height) * $dbu)}]
+            set y [expr {($y - [track_offset $master $y]) / double($dbu)}]
         } else {
-            set y $core_bottom
+            set y [expr {round($core_bottom * $dbu)}]
+            set y [expr {($y + ($track_step - [track_offset $master $y]) % $track_step) / double($dbu)}]
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
         $inst setPlacementStatus FIRM

@@ -83,3 +83,35 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BU
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 60
 set clock_wire_layer M5
+
+# Fast corner libraries
+# The register files have one view, which serves both corners.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# Clock tree
+# Each macro clock pin gets a buffer of its own beside it, fed from the net into the nearest leaf
+# buffer, so it is clocked at the flops' level or a little ahead of them.
+set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_trunk_ndr {width *2 spacing *2}
+
+# Timing repair
+set setup_margin 15
+set hold_margin 8
+
+# Routing
+# Detailed routing waits for a global route without overflow and with slack in these bounds (ps).
+set routing_layer_adjustment 0.25
+set global_route_setup_floor -25
+set global_route_hold_floor -10
+set routing_drc_report 9_route_drc.rpt
+
+# Fill
+# Each gap takes fill of its neighbours' threshold voltage, so every flavour is listed.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+set extraction_rules $platform/rcx_patterns.rules

@@ -79,6 +79,9 @@ verdict macro_count [expr {[dict size $macros] == 10}] "[dict size $macros] regi
 # Check orientation and rows
 # Every macro is mirrored, so its pins face east, and each row is flush with its core edge in the
 # order of the settings. Both rows start at the same x, with one macro and its channel to each pitch.
+# A row counts as flush while it stands less than one M4 track pitch inside its edge, the step by
+# which the floorplan puts the macro pins on tracks.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set pitch [expr {round(([[[dict get $macros line_buffer.0] getMaster] getWidth] / double($dbu) + $macro_channel) / $site_width) * $site_width * $dbu}]
 set row_start [[[dict get $macros [lindex $north_row_order 0]] getBBox] xMin]
 foreach {row order} [list north $north_row_order south $south_row_order] {
@@ -93,10 +96,11 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         set orientation [$inst getOrient]
         verdict "orientation $key" [expr {$orientation eq "MY"}] "$orientation"
         if {$row eq "north"} {
-            set flush [expr {[$box yMax] == [$core yMax]}]
+            set gap [expr {[$core yMax] - [$box yMax]}]
         } else {
-            set flush [expr {[$box yMin] == [$core yMin]}]
+            set gap [expr {[$box yMin] - [$core yMin]}]
         }
+        set flush [expr {$gap >= 0 && $gap < $m4_pitch}]
         set pitched [expr {abs([$box xMin] - $row_start - $column * $pitch) <= 1}]
         verdict "row $key" [expr {$flush && $pitched}] \
             [format "%s row at x %.2f um, flush %d, on pitch %d" $row [expr {[$box xMin] / double($dbu)}] $flush $pitched]

@@ -1,0 +1,89 @@
+# Cell share and outline
+
+source flow/settings.tcl
+set passed 0
+set failed 0
+
+# Record one check
+proc verdict {name ok detail} {
+    global passed failed
+    if {$ok} {
+        puts "cell_figures: PASS  $name: $detail"
+        incr passed
+    } else {
+        puts "cell_figures: FAIL  $name: $detail"
+        incr failed
+    }
+}
+
+# Read the layout
+set layout $::env(CHECK_LAYOUT)
+puts "cell_figures: reading $layout"
+if {[string match *.odb $layout]} {
+    read_db $layout
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $layout
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count the cells by threshold voltage
+# Fill, decap and tap cells carry no logic, so they are left out of the count.
+set cells 0
+set slvt 0
+set lvt 0
+set cell_area 0.0
+set macro_area 0.0
+set physical 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+        incr physical
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match TAPCELL* $name]} {
+        incr physical
+        continue
+    }
+    incr cells
+    if {[string match *_SL $name]} {
+        incr slvt
+    } elseif {[string match *_L $name]} {
+        incr lvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+puts [format "cell_figures: %d cells, %d SLVT, %d LVT, %d RVT, %d fill, decap and tap cells" \
+    $cells $slvt $lvt [expr {$cells - $slvt - $lvt}] $physical]
+verdict slvt_share [expr {$cells > 0 && $share <= 32.0}] [format "%.1f%% of cells, at most 32%%" $share]
+
+# Check the outline
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set aspect [expr {$core_width / $core_height}]
+verdict aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.2f x %.2f um, %.3f to 1, 1.6 within 0.02" \
+    $core_width $core_height $aspect]
+
+# Check the utilisation
+# Cells, taps and macros over the core, as the routed block must reach the specification's 52%
+# within one point.
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+verdict utilisation [expr {abs($utilisation - 52.0) <= 1.0}] \
+    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2), 51%% to 53%% allowed" $utilisation $cell_area $macro_area]
+
+puts "cell_figures: $passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}
