@@ -159,11 +159,35 @@ proc track_offset {master y} {
     error "floorplan: [$master getName] has no M4 signal pin"
 }
 
+# Find how far a mirrored macro's pins lie short of the next M5 track
+# Returns the distance in database units from the outer edge of the macro's first M4 pin, with
+# the macro mirrored at the given x, east to the next M5 track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+foreach {m5_origin m5_count m5_step} [$m5_grid getGridPatternX 0] break
+proc track_clearance {master x} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M4"} continue
+            set edge [expr {$x + [$master getWidth] - [$box xMin]}]
+            return [expr {($::m5_origin - $edge) % $::m5_step}]
+        }
+    }
+    error "floorplan: [$master getName] has no M4 signal pin"
+}
+
 # Place the two macro rows
 # Each row fills the band from its west end, one macro and its channel to each pitch. Every macro
 # is mirrored so that its pins face east into its own channel. The router reaches a macro's pins
 # only along M4 tracks, so each macro then moves inward from its core edge by less than one track
 # pitch until its pins lie on them.
+# The larger register file's supply rails on M4 end 48 nm inside its pin edge, past its M4
+# obstruction. Where an M5 track runs over the pins or just east of them, the router lands a via
+# there whose M4 enclosure comes within 21 nm of a rail end and breaks the M4 end-of-line and
+# corner rules. So each macro also moves east by whole sites, fewer than eight, until the next M5
+# track lies within the clearance window east of its pins.
+set site_step [expr {round($site_width * $dbu)}]
+lassign $macro_pin_track_clearance low high
 foreach {row order} [list north $north_row_order south $south_row_order] {
     set column 0
     foreach key $order {
@@ -171,7 +195,19 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         set master [$inst getMaster]
         set width [expr {[$master getWidth] / double($dbu)}]
         set height [expr {[$master getHeight] / double($dbu)}]
-        set x [expr {$band_left + $column * $pitch}]
+
+        # Step east until the M5 tracks clear the pins
+        set x [expr {round(($band_left + $column * $pitch) * $dbu)}]
+        for {set shift 0} {$shift < 8} {incr shift} {
+            set clearance [track_clearance $master [expr {$x + $shift * $site_step}]]
+            if {$clearance >= round($low * $dbu) && $clearance <= round($high * $dbu)} break
+        }
+        if {$shift == 8} {
+            error "floorplan: no site shift clears the M5 tracks from the pins of $key"
+        }
+        set x [expr {($x + $shift * $site_step) / double($dbu)}]
+
+        # Put the pins on the M4 tracks
         if {$row eq "north"} {
             set y [expr {round(($core_top - $height) * $dbu)}]
             set y [expr {($y - [track_offset $master $y]) / double($dbu)}]
@@ -181,7 +217,7 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
         $inst setPlacementStatus FIRM
-        puts "floorplan: $key at [format {%.3f %.3f} $x $y] MY, channel [format %.2f [expr {$pitch - $width}]] um"
+        puts "floorplan: $key at [format {%.3f %.3f} $x $y] MY, moved $shift sites east, next M5 track $clearance nm east of the pins"
         incr column
     }
 }

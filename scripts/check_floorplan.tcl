@@ -78,10 +78,13 @@ verdict macro_count [expr {[dict size $macros] == 10}] "[dict size $macros] regi
 
 # Check orientation and rows
 # Every macro is mirrored, so its pins face east, and each row is flush with its core edge in the
-# order of the settings. Both rows start at the same x, with one macro and its channel to each pitch.
-# A row counts as flush while it stands less than one M4 track pitch inside its edge, the step by
-# which the floorplan puts the macro pins on tracks.
+# order of the settings. Both rows start near the same x, with one macro and its channel to each
+# pitch. A row counts as flush while it stands less than one M4 track pitch inside its edge, the
+# step by which the floorplan puts the macro pins on tracks. A macro counts as on pitch while it
+# stands a whole number of sites, fewer than eight, off its place, the steps by which the floorplan
+# keeps the M5 tracks clear of its pins.
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set site_step [expr {round($site_width * $dbu)}]
 set pitch [expr {round(([[[dict get $macros line_buffer.0] getMaster] getWidth] / double($dbu) + $macro_channel) / $site_width) * $site_width * $dbu}]
 set row_start [[[dict get $macros [lindex $north_row_order 0]] getBBox] xMin]
 foreach {row order} [list north $north_row_order south $south_row_order] {
@@ -101,11 +104,41 @@ foreach {row order} [list north $north_row_order south $south_row_order] {
             set gap [expr {[$box yMin] - [$core yMin]}]
         }
         set flush [expr {$gap >= 0 && $gap < $m4_pitch}]
-        set pitched [expr {abs([$box xMin] - $row_start - $column * $pitch) <= 1}]
+        set offset [expr {round([$box xMin] - $row_start - $column * $pitch)}]
+        set pitched [expr {abs($offset) < 8 * $site_step && $offset % $site_step == 0}]
         verdict "row $key" [expr {$flush && $pitched}] \
             [format "%s row at x %.2f um, flush %d, on pitch %d" $row [expr {[$box xMin] / double($dbu)}] $flush $pitched]
         incr column
     }
+}
+
+# Check the M5 tracks beside the macro pins
+# The next M5 track east of each macro's M4 pins must lie within the clearance window, so that a
+# via the router lands there keeps its M4 enclosure on the pin and clear of the rail ends. The pin
+# edge is taken for a mirrored macro, as the orientation check above requires.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+foreach {m5_origin m5_count m5_step} [$m5_grid getGridPatternX 0] break
+lassign $macro_pin_track_clearance low high
+dict for {key macro} $macros {
+    set edge ""
+    foreach mterm [[$macro getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M4"} {
+                set edge [expr {[[$macro getBBox] xMax] - [$box xMin]}]
+                break
+            }
+        }
+        break
+    }
+    if {$edge eq ""} {
+        verdict "pin tracks $key" 0 "no M4 signal pin"
+        continue
+    }
+    set clearance [expr {($m5_origin - $edge) % $m5_step}]
+    verdict "pin tracks $key" [expr {$clearance >= round($low * $dbu) && $clearance <= round($high * $dbu)}] \
+        [format "next M5 track %d nm east of the pins at x %.3f um, %d to %d nm allowed" $clearance \
+        [expr {$edge / double($dbu)}] [expr {round($low * $dbu)}] [expr {round($high * $dbu)}]]
 }
 
 # Check halos and channels
