@@ -11,6 +11,20 @@ report_scenes "repair, before"
 # Repair slew, load and fanout
 repair_design
 
+# Delay each reset pin into its synchroniser
+# In shift mode the reset pins are data of scan_clk with no input delay, and the release reached the
+# synchronisers' clear pins 12 ps inside their removal window. One delay cell ahead of the clear
+# pins gives the removal check its margin, and assertion keeps its bound of one period.
+set clear_pins [get_pins -of_objects [get_cells -filter "ref_name =~ DFFASRHQN*"] -filter "lib_pin_name == RESETN"]
+set clear_nets {}
+foreach pin $clear_pins {
+    dict lappend clear_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $clear_nets {
+    insert_buffer -buffer_cell $reset_delay_cell -load_pins $pins -buffer_name reset_delay -net_name reset_delay
+    puts "repair: delay cell ahead of [llength $pins] clear pins on $net"
+}
+
 # Repair setup and hold
 # Hold is repaired in the test modes too, since under scan_clk the paths between the trees are
 # paths of one clock.

@@ -139,7 +139,16 @@ set buffer_master [$db findMaster $scan_out_buffer]
 set latches 0
 set chain 0
 foreach flops $chains {
-    set previous_net [port_net "scan_in\[$chain\]"]
+
+    # Take scan_in through a buffer beside its pin
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm Y] connect $previous_net
+    set pin_box [$port getBBox]
+    $in_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $in_buffer setPlacementStatus PLACED
     set previous_inst ""
     foreach inst $flops {
         set source $previous_net

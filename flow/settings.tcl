@@ -41,6 +41,11 @@ set south_row_order {packet_buffer.1 line_buffer.4 line_buffer.5 line_buffer.6 l
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Keep M5 vias clear of the register files' rails
+# The next M5 track east of a macro's pins must lie within this window (um), so that a via there
+# lands its M4 enclosure on the pin and not beside the rail ends.
+set macro_pin_track_clearance {0.012 0.020}
+
 # Allow for buffers still to come
 # Taken as a share of the scan netlist's cell area. On the pass that sized the core, repair at
 # placement added 4.8%, the tree trial 1.4% and hold repair at both corners 4.4%. The rest is kept
@@ -75,6 +80,7 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set placement_density 0.60
 set placement_seed 1
 
@@ -96,8 +102,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_trunk_ndr {width *2 spacing *2}
 
 # Timing repair
+# The first sign-off found shift-mode hold up to 9 ps short at the fast corner after a margin of
+# 8 ps here, from the difference between this stage's estimate and the extracted layout.
 set setup_margin 15
-set hold_margin 8
+set hold_margin 20
+set reset_delay_cell HB3xp67_ASAP7_75t_R
 
 # Routing
 # Detailed routing waits for a global route without overflow and with slack in these bounds (ps).
