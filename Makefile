@@ -187,10 +187,10 @@ gds: $(FLOW)/11_final.gds
 # Hand-off views
 # Each corner's timing view and SPEF come from a session that reads that corner alone.
 VIEWS := build/views
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 
 $(VIEWS)/views.sum: $(FLOW)/11_final.odb FORCE
-	$(call stamp,$@,$< flow/view_timing.tcl flow/view_abstract.tcl $(COMMON) $(MODES))
+	$(call stamp,$@,$< flow/view_timing.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
 
 $(VIEWS)/frltx.lef: $(VIEWS)/views.sum
 	@mkdir -p $(LOGS)
@@ -210,27 +210,29 @@ $(VIEWS)/frltx.gds: $(FLOW)/11_final.gds
 views: $(VIEWS)/frltx.lef $(VIEWS)/frltx.gds
 
 # Own measurements of the routed block
-# Insertion delay and skew, cell share and outline, and the clock controllers' gating checks.
+# Insertion delay and skew, cell share and outline, and the clock controllers' gating checks, at the
+# slow and fast corners with each corner's extracted parasitics. The summary fails on a missing
+# verdict or an unparsed line as well as on a failed one.
 MEASURE := build/measure
+MEASURE_CORNERS := slow fast
 
 measure: views
 	@mkdir -p $(MEASURE)
+	@rm -f $(MEASURE)/*.log $(MEASURE)/summary.txt
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do for mode in func capture; do \
+	for corner in $(MEASURE_CORNERS); do for mode in func capture; do \
 	echo "measure: clock trees, $$mode mode, $$corner corner"; \
 	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/clock_tree_figures.tcl > $(MEASURE)/clock_trees_$${mode}_$$corner.log 2>&1 || status=1; \
-	grep "clock_tree_figures:" $(MEASURE)/clock_trees_$${mode}_$$corner.log || status=1; \
 	done; done; \
 	echo "measure: cell share and outline"; \
 	CHECK_LAYOUT=$(FLOW)/11_final.def $(ROUTE_CHECK) scripts/cell_figures.tcl > $(MEASURE)/cells.log 2>&1 || status=1; \
-	grep "cell_figures:" $(MEASURE)/cells.log || status=1; \
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(MEASURE_CORNERS); do \
 	echo "measure: clock controller gates, $$corner corner"; \
 	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_SDC=constraints/frltx_capture.sdc $(ROUTE_CHECK) scripts/occ_gating.tcl > $(MEASURE)/occ_gating_$$corner.log 2>&1 || status=1; \
-	grep "occ_gating:" $(MEASURE)/occ_gating_$$corner.log || status=1; \
 	done; \
+	tclsh scripts/measure_summary.tcl $(MEASURE) || status=1; \
 	exit $$status
 
 # Sign-off of the routed block
@@ -321,4 +323,4 @@ tests: test_check_floorplan test_occ test_latency test_xcheck
 
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
-	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(FLOW) $(VIEWS) build/tests/measure test_scan
+	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(FLOW) $(VIEWS) build/tests/measure

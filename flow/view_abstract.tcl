@@ -56,3 +56,7 @@ foreach edge {north east south west} {
 }
 close $order
 puts "views: wrote $views/frltx_pins.txt with [llength $pins] pins"
+
+# Check the views as written
+source flow/view_checks.tcl
+check_abstract_views $views $modes

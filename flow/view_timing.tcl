@@ -6,13 +6,17 @@ set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
+# Typical corner libraries
+set typical_libs [lmap lib $slow_libs {string map {_SS_ _TT_} $lib}]
+
 # Read the kit at this corner alone
-# With both corners in one session, the fast view would take the slow clock-to-output.
+# With several corners in one session, the fast and typical views would take the slow
+# clock-to-output.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
+foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
     read_liberty $lib
 }
 puts "views: reading $build/11_final.odb"
@@ -24,6 +28,9 @@ read_db $build/11_final.odb
 set source [open constraints/frltx_func.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
 close $source
+if {[lsearch -regexp $lines {set_driving_cell}] >= 0} {
+    error "views: a set_driving_cell line is left in the functional constraints"
+}
 set undriven $views/frltx_func_undriven.sdc
 set copy [open $undriven w]
 puts $copy [join $lines \n]
@@ -34,12 +41,23 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Extract the routed wires
+# The router left a few nets touching another net's metal. Extraction keeps them and warns, so
+# the views are written and sign-off's LVS judges the shorts.
 extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
 write_spef $views/frltx_$corner.spef
 puts "views: wrote $views/frltx_$corner.spef"
+
+# Annotate the timer from the written file
+# Extraction alone leaves the timer without wires, so the model is timed from the SPEF as written.
+read_spef $views/frltx_$corner.spef
+report_parasitic_annotation -report_unannotated
 
 # Write the port model
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name frltx_$corner $views/frltx_$corner.lib
 puts "views: wrote $views/frltx_$corner.lib"
+
+# Check the model and the parasitics
+source flow/view_checks.tcl
+check_timing_view $views/frltx_$corner.lib $views/frltx_$corner.spef $corner

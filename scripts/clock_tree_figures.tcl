@@ -33,6 +33,12 @@ read_sdc constraints/frltx_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
 
+# Require the extracted wires on every loaded net
+source flow/view_checks.tcl
+set missing [unannotated_loads]
+verdict "parasitics $mode $corner" [expr {![llength $missing]}] \
+    "[llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"
+
 # Measure each fast clock
 # Latency is the late arrival of the rising edge, with the constraints' derates, from the clock
 # pin of the block through the clock controller to each flop and macro clock pin. The clock
@@ -44,12 +50,17 @@ foreach clock {frl_clk pix_clk} {
     set flops {}
     set controller {}
     set macros {}
+    set untimed {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival < -1e9} continue
-        if {[get_property $cell is_macro]} {
-            lappend macros $arrival
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            lappend untimed [get_full_name $pin]
+            continue
+        }
+        set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+        if {[$master isBlock]} {
+            continue
         } elseif {[string match ICG* [get_property $cell ref_name]]} {
             continue
         } elseif {[string match u_occ_* [get_full_name $cell]]} {
@@ -58,8 +69,35 @@ foreach clock {frl_clk pix_clk} {
             lappend flops $arrival
         }
     }
+
+    # Collect the macro clock pins that the clock reaches
+    # The register list leaves out the macros' write clock pins, so each macro's clock pins are
+    # taken from the layout.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $macro_clock_pins {
+            set pin [get_pins -quiet [$inst getName]/$name]
+            if {$pin eq ""} {
+                lappend untimed "[$inst getName]/$name"
+                continue
+            }
+            if {$clock ni [lmap reaching [get_property $pin clocks] {get_full_name $reaching}]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+                lappend untimed [get_full_name $pin]
+                continue
+            }
+            lappend macros $arrival
+        }
+    }
+
+    # A clock pin that the clock reaches without an arrival fails the clock
+    if {[llength $untimed]} {
+        verdict "$clock arrivals $mode $corner" 0 "[llength $untimed] clock pins without an arrival, [lrange $untimed 0 4]"
+        continue
+    }
     if {![llength $flops] || ![llength $macros]} {
-        verdict "$clock sinks" 0 "[llength $flops] flops and [llength $macros] macro pins found"
+        verdict "$clock sinks $mode $corner" 0 "[llength $flops] flops and [llength $macros] macro pins found"
         continue
     }
     set tree [concat $flops $macros]
