@@ -13,6 +13,15 @@ check_constraints "global placement"
 # known load and its outputs one known drive.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Buffer the ports that the command leaves out
+# It skips clock inputs and inputs that the functional constraints hold constant, and scan_clk and
+# the capture selects still switch in the test modes.
+foreach port $held_port_buffers {
+    set net [get_nets -of_objects [get_ports $port]]
+    insert_buffer -buffer_cell $port_buffer_cell -net $net -buffer_name "${port}_buffer" -net_name "${port}_buffered"
+    puts "global placement: buffer on $port"
+}
+
 # Place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed

@@ -81,6 +81,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set held_port_buffers {scan_clk test_capture_frl test_capture_pix}
 set placement_density 0.60
 set placement_seed 1
 
@@ -102,10 +103,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set clock_trunk_ndr {width *2 spacing *2}
 
 # Timing repair
-# The first sign-off found shift-mode hold up to 9 ps short at the fast corner after a margin of
-# 8 ps here, from the difference between this stage's estimate and the extracted layout.
+# Sign-off found shift-mode hold up to 9 ps short at the fast corner after a margin of 8 ps here,
+# and up to 5 ps short after 20 ps, from the difference between this stage's estimate and the
+# extracted layout.
 set setup_margin 15
-set hold_margin 20
+set hold_margin 30
 set reset_delay_cell HB3xp67_ASAP7_75t_R
 
 # Routing
