@@ -272,7 +272,7 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 
 # Design and bench sign-off
 signoff_design:
-	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,mutants --out build/signoff/design
+	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb

@@ -558,7 +558,11 @@ corners 4.4%, which leaves about one point of utilisation for repair after routi
        register file in the north-east under the APB pins
 
 The split of the two sides follows the measured areas of the logic of each domain (pix 1,031 um2, frl
-1,126 um2, apb 72 um2). Five mirrored macros with their channels take 5 x (8.36 + 6) = 71.8 um, and the
+1,126 um2, apb 72 um2). Each macro sits on the M4 tracks, and moves east by whole sites until the next M5
+track lies 12 to 20 nm beyond its pin edge. The larger register file's M4 supply rails end 48 nm inside
+that edge, and a via that the router drops on an M5 track over the pins would otherwise come too close to
+them. Every port has a buffer beside its pin, and each scan chain starts at a buffer beside its scan_in
+pin. Five mirrored macros with their channels take 5 x (8.36 + 6) = 71.8 um, and the
 channels get soft placement blockages except for their read registers.
 
 Pins: the PHY bus on the east edge in lane order from south to north, lane 0 first, each lane as

@@ -15,10 +15,13 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Buffer the ports that the command leaves out
 # It skips clock inputs and inputs that the functional constraints hold constant, and scan_clk and
-# the capture selects still switch in the test modes.
+# the capture selects still switch in the test modes. The later repairs would take a buffer on a
+# net that the functional constraints hold constant for a useless one, so each is kept by
+# set_dont_touch.
 foreach port $held_port_buffers {
     set net [get_nets -of_objects [get_ports $port]]
-    insert_buffer -buffer_cell $port_buffer_cell -net $net -buffer_name "${port}_buffer" -net_name "${port}_buffered"
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net $net -buffer_name "${port}_buffer" -net_name "${port}_buffered"]
+    set_dont_touch $buffer
     puts "global placement: buffer on $port"
 }
 
