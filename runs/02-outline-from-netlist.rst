@@ -47,5 +47,3 @@ repair take the routed block to 52%.
 
 Not done in this run: hold repair as a stage, routing, and any check at the fast corner beyond the hold
 estimate.
-
-.. image:: placed.png

@@ -2,8 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
-and the specification's uncertainty, from the router's timer at the stage reached, before sign-off's own
-extraction. Area is the standard-cell area without macros.
+and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
+sign-off's own extraction in all three modes for runs 3 to 5. Area is the standard-cell area without
+macros.
+
+The RTL is frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
+from a sign-off report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +42,33 @@ extraction. Area is the standard-cell area without macros.
      - not routed
      - 17,952 synthesised, 23,251 placed instances, 49.5%
      - `Outline from the netlist <02-outline-from-netlist.rst>`_
+   * - 3
+     - 74cac26
+     - routed, GDS, whole sign-off
+     - +166, worst of all clocks
+     - 0
+     - -12.6 (shift removal)
+     - 0
+     - 698 router violations
+     - 21,563 cells, 50.7%
+     - `First full pass <03-first-full-pass.rst>`_
+   * - 4
+     - e9daf1b
+     - routed, GDS, whole sign-off
+     - +87, worst of all clocks
+     - 0
+     - -4.6 (shift, FF)
+     - 0
+     - 0
+     - about 51.6%
+     - `Macro pin tracks, port buffers and hold margin <04-macro-pin-tracks.rst>`_
+   * - 5
+     - 25c4387
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +99.1, worst of all clocks
+     - 0
+     - +9.9 (shift, FF)
+     - 0
+     - 0
+     - 24,804 cells, 3,098 um2, 52.4%
+     - `Sign-off <05-sign-off.rst>`_

@@ -6,49 +6,58 @@ with Reed-Solomon parity, and sends them to the four-lane PHY at the east edge a
 the 1.0 GHz link clock. The block is RTL in SystemVerilog, laid out flat in ASAP7 with ten two-clock SRAM
 macros, in three modes: functional, scan shift and at-speed capture.
 
-The block is **not signed off**. The RTL passes its bench, coverage and mutation checks, and the layout
-has been taken through placement and a clock tree trial. Routing, the hand-off views and the whole
-sign-off run are open.
+The block is **signed off**: the whole sign-off run gives SIGNOFF PASS in all three modes at the slow,
+typical and fast corners, and the project's own checks pass. The RTL is frozen at commit a1e158f.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Figures from commit 55c0eac unless a row says otherwise. The run records are in [runs/](runs/README.rst).
+Figures from the layout of commit 25c4387 (run 5), from sign-off unless a row names another source. The
+run records are in [runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
-| frl_clk 1.0 GHz, setup at SS with 5% OCV | +90.4 ps at placement | met at placement, open after routing | run 2 |
-| pix_clk 594 MHz | +135.3 ps at placement | met at placement, open after routing | run 2 |
-| apb_clk 200 MHz | +1,334 ps at placement | met at placement | run 2 |
-| hold at SS and FF, all modes | not repaired yet | open | |
+| frl_clk 1.0 GHz and pix_clk 594 MHz, setup at SS with 5% OCV, all modes | +99.1 ps worst (func and capture), +452 ps (shift) | met | sign-off |
+| hold at SS and FF, all modes, 10 ps uncertainty | +9.9 ps worst (shift, FF), +23.1 ps (func and capture, FF) | met | sign-off |
+| port budgets: PHY 350 ps, video and packets 760 ps, APB 2.75 ns | timed against the mean clock arrival | met | sign-off (sdc, slack) |
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
-| insertion delay at most 350 ps, frl_clk and pix_clk | 179.6 to 187.6 ps and 211.8 to 224.1 ps | met in the tree trial, open after routing | run 2 |
-| skew within frl_clk and pix_clk at most 80 ps | 8.0 ps and 12.3 ps | met in the tree trial, open after routing | run 2 |
-| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running | met | tests/occ |
-| SLVT at most 32% of cells | 3.2% at placement | met at placement | run 1 |
-| utilisation 52% in a 1.6:1 rectangle | 49.5% at placement, 133.9 x 83.7 um, 1.600 | open until routed | run 2 |
+| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture | 205.9 ps and 230.0 ps at SS | met | make measure |
+| skew within frl_clk and within pix_clk at most 80 ps, macros included | 52.4 ps and 38.2 ps at SS | met | make measure |
+| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running | met | tests/occ, tests/scan |
+| OCC gate enable timed at full rate | setup and hold slack of at least 124 ps at SS and FF | met | make measure |
+| SLVT at most 32% of cells | 1.9% | met | make measure |
+| utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.4%, 134.35 x 83.97 um, 1.600 | met | make measure |
 | pin edges and lane order | PHY east in lane order, video and packets west, APB, scan and test north | met | floorplan check |
-| signals M1 to M7, M8 and M9 power only | set in the flow | open until routed | |
-| static IR drop at most 2.5% a rail, 3 mW a macro | not measured | open | |
+| signals M1 to M7, M8 and M9 power only | no signal above M7 | met | sign-off (routing) |
+| static IR drop at most 2.5% a rail, 3 mW a macro | 1.08% | met | sign-off (ir) |
 | 16 scan chains within 2% of the mean | 241 to 242 flops, 0.4% | met | tests/scan |
-| port budgets, uncertainty and derates in all three modes | early sign-off passes in func, shift and capture | met before routing | CI |
-| four-state reset check, scan shift simulation | pass | met | tests/xcheck, tests/scan |
+| four-state reset check | no control output unknown after reset | met | tests/xcheck |
+
+Power in the workload run is 82.3 mW, of it 74.2 mW in the macros. The macro timing views are typical
+only, so paths through the macros are estimates with a 10% derate.
 
 ## What is open
 
-- Clock tree, hold repair, routing, fill, GDS and the hand-off views (LEF, Liberty, netlist, SPEF, SDC,
-  pin order).
-- The whole sign-off run (`make signoff`) in all three modes, with insertion delay, skew and IR drop
-  measured on the routed block.
-- The timing of each clock controller's gate enable, which the modes' case analysis holds constant: a run
-  without that case analysis is not built yet.
-- Coverage is measured (lines 99.8%, branches 99.4%) but joins CI only when the RTL is frozen.
+- The design came to about 18,000 synthesised cells and 24,800 placed cells, against an estimate of
+  47,000 placed instances, with `ACC_WIDTH` at the top of its range. The outline was sized from the
+  measured netlist, as the design review records.
+- Three mutants survive that no port can show (tb/README.md).
+- The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. Skew
+  and hold are met.
+- Review case S6 asks also for the pulse simulation with extracted delays, which was not run. The static
+  gating check stands in.
+- R2's full 8K 4:2:0 frame is run as several full-width lines, because a frame of 4,320 lines would not
+  fit the bench's time limit.
 
 ## Using it
 
-The test command is `make ci`. It runs sign-off's lock, design, bench and mutation checks, the flow from
+`make signoff` rebuilds every stage to GDS and the hand-off views (`make views`: GDS, LEF, Liberty for
+each corner, netlist, SPEF, SDC for each mode and the pin order, in build/views) and runs the whole
+sign-off and the project's own measurements.
+
+The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks, the flow from
 synthesis through detailed placement, equivalence of the placed netlist with the RTL, early sign-off of
 the placed design in all three modes, the floorplan check and the project's own tests. `.ci/run` installs
 what it needs and calls it.
