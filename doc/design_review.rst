@@ -178,7 +178,8 @@ Second review
      - serious
      - A timing run for each OCC without case analysis on the PLL gate's enable, checking its gating
        setup and hold at both corners, and the pulse simulation repeated with extracted delays.
-     - not built yet: listed in the pending list
+     - ``make measure`` on the routed layout (at least 124 ps of gating setup and hold at SS and FF). The
+       pulse simulation with extracted delays is not run.
 
 Changes after the first placement
 ---------------------------------
@@ -196,14 +197,14 @@ Changes after the first placement
      - The netlist came to 17,908 cells and about 2,600 um2, a third of the estimate, so the 179 x 112 um
        outline placed at 27% against the specification's 52%.
      - serious
-     - The outline is computed from the measured netlist, taps and a 15% buffer allowance, 133.9 x 83.7
-       um. The macro rows keep their arrangement, and the band takes 54% of the width. Two rows of
-       33.6 um leave 14.5 um between them for the write side and hold buffers.
+     - The outline is computed from the measured netlist, taps and a 15% buffer allowance, 134.35 x
+       83.97 um. The macro rows keep their arrangement, and the band takes 53% of the width. Two rows of
+       33.6 um leave 14.8 um between them for the write side and hold buffers.
      - floorplan check in CI (utilisation window, aspect, rows, pins), routed utilisation in the run
        records
    * - A2
      - With the smaller outline the band's share of 30 to 70% can no longer hold five macros with their
        channels.
      - minor
-     - The regions are split from the measured logic areas of each domain: pix 21%, band 54%, frl 25%.
+     - The regions are split from the measured logic areas of each domain: pix 21%, band 53%, frl 25%.
      - floorplan script and check

@@ -529,11 +529,11 @@ time it runs. The macros take 8 x 8.36 x 33.6 + 2 x 8.36 x 28.0 = 2,715 um2. The
 7,700 um2 of cells gave a core of 179 x 112 um, but the design came to about a third of that, and the
 first placement in that outline reached only 27%.
 
-With ``ACC_WIDTH`` at 768 the synthesised netlist has 17,908 cells, 2,619 um2 when every flop is counted
-at its scan flop's size. With 117 um2 of taps, the core is (2,619 x 1.15 + 117 + 2,715) / 0.52 =
-11,239 um2, or 133.9 x 83.7 um (310 rows of 2,480 sites). The allowance of 15% is taken from the first
-full placement, where repair at placement added 4.8% of cell area, the tree 1.4% and hold repair at both
-corners 4.4%, which leaves about one point of utilisation for repair after routing.
+With ``ACC_WIDTH`` at 768 the synthesised netlist has about 18,000 cells, 2,632 um2 when every flop is
+counted at its scan flop's size. With 117 um2 of taps, the core is (2,632 x 1.15 + 117 + 2,715) / 0.52 =
+11,269 um2, which rounds to 311 rows of 2,488 sites, 134.35 x 83.97 um at 1.600 to 1. The allowance of
+15% is taken from the first full placement, where repair at placement added 4.8% of cell area, the tree
+1.4% and hold repair at both corners 4.4%. The routed block reaches 52.4%.
 
 .. list-table::
    :header-rows: 1
@@ -544,21 +544,21 @@ corners 4.4%, which leaves about one point of utilisation for repair after routi
    * - 0 to 28.7 um
      - 21%
      - pix domain: formatter and packet ingress beside their pins, pix OCC at the pix_clk pin
-   * - 28.7 to 100.6 um
-     - 54%
+   * - 30.8 to 102.6 um
+     - 53%
      - macro band. North row flush with the north core edge: packet buffer macro 0, then line-buffer bank
        A (macros 0 to 3). South row flush with the south edge: packet buffer macro 1, then bank B (macros
        4 to 7). All are mirrored so that their pins face east, each with a channel of 6 um east of it for
-       its read registers, and a 1 um halo. The 14.5 um between the rows holds the write-side
+       its read registers, and a 1 um halo. The 14.8 um between the rows holds the write-side
        registers, hold buffers and the pointer crossings.
-   * - 100.6 to 133.9 um
+   * - 102.6 to 134.4 um
      - 25%
      - frl domain: unpacker at the macro band, mapper, RS generator, then the four lane tails along the
        east edge from lane 0 in the south to lane 3 in the north, frl OCC at the frl_clk pin, and the
        register file in the north-east under the APB pins
 
 The split of the two sides follows the measured areas of the logic of each domain (pix 1,031 um2, frl
-1,126 um2, apb 72 um2). Each macro sits on the M4 tracks, and moves east by whole sites until the next M5
+1,140 um2, apb 72 um2). Each macro sits on the M4 tracks, and moves east by whole sites until the next M5
 track lies 12 to 20 nm beyond its pin edge. The larger register file's M4 supply rails end 48 nm inside
 that edge, and a via that the router drops on an M5 track over the pins would otherwise come too close to
 them. Every port has a buffer beside its pin, and each scan chain starts at a buffer beside its scan_in
