@@ -243,6 +243,7 @@ signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
+	$(MAKE) --no-print-directory tests || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
