@@ -6,6 +6,9 @@ and the specification's uncertainty: from the router's timer at placement for ru
 sign-off's own extraction in all three modes for runs 3 to 5. Area is the standard-cell area without
 macros.
 
+The pictures placed.png and routed.png are drawn by ``scripts/layout_picture`` from the placed and routed
+DEF of run 5, and signoff.csv is written by the sign-off command's ``--record`` in run 5.
+
 The RTL is frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
 from a sign-off report, a review or a failing test.
 

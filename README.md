@@ -75,5 +75,5 @@ ASAP7 kit. `build/` holds every result and is rebuilt from the committed files.
 | constraints/ | one SDC for each mode |
 | flow/, scripts/, tools/ | the layout flow by stage, checks and pictures, and everything that names a tool |
 | signoff/ | the sign-off configuration and the locked limits |
-| doc/ | the plan, the interface and the design review |
+| doc/ | the plan, the interface, the integration notes and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
