@@ -24,3 +24,11 @@ PROVE = $(PINNED) tools/equivalence.sh
 
 # Simulator
 SIMULATE = $(PINNED) poppy sim
+
+# Commands of the own tests
+# These tests hold to four threads on the first four cores.
+ROUTE_TEST = taskset -c 0-3 laypnr -threads 4 -no_splash -exit
+
+# Simulator with extracted delays
+# Arguments: corner, SDF, scope, top module, file list, include folder.
+SIMULATE_TIMED = tools/simulate_timed.sh
