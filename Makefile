@@ -244,6 +244,8 @@ signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
 	$(MAKE) --no-print-directory tests || status=1; \
+	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
+	$(MAKE) --no-print-directory test_frame || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -289,7 +291,7 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -316,6 +318,12 @@ test_scan: $(FLOW)/6_place_detail.v
 	@echo "tests: scan shift and capture"
 	SIMULATOR="$(SIMULATE)" tests/scan/run build/tests/scan
 
+# Whole 8K 4:2:0 frame on the bench
+# It takes minutes, so it stays out of the tests that CI runs.
+test_frame:
+	@echo "tests: whole frame on the bench"
+	tests/frame/run build/tests/frame
+
 tests: test_check_floorplan test_occ test_latency test_xcheck
 
 # Own measurements on bad layouts
@@ -325,3 +333,11 @@ tests: test_check_floorplan test_occ test_latency test_xcheck
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
 	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(FLOW) $(VIEWS) build/tests/measure
+
+# Clock controller pulses on the routed netlist
+# The routed block and its parasitics are not built in CI, so this runs with the sign-off.
+.PHONY: test_occ_sdf
+
+test_occ_sdf: $(FLOW)/11_final.def views
+	@echo "tests: clock controller pulses with extracted delays"
+	ROUTER="$(ROUTE_TEST)" SIMULATOR="$(SIMULATE_TIMED)" tests/occ_sdf/run build/tests/occ_sdf $(FLOW) $(VIEWS)

@@ -51,6 +51,12 @@ The latency test builds the same way with `tests/latency/frltx_latency_tb.sv` in
 | testmode | slow capture on scan_clk, an at-speed frl capture of exactly two cycles, frl and apb resets in test mode |
 | random | random modes, gaps, malformed packets and disturbances |
 
+`+test=frame` is not a sign-off run and stays out of the design description. It sends one whole 8K 4:2:0
+12-bit frame of 4,320 lines with a few hundred packets and checks every line against the model, SOF on the
+first line, the line count and that no line is short. It takes minutes, and `tests/frame/run` (`make
+test_frame`) runs it. `+frame_spoil_line=N` spoils the last expected character of line N, so that the run
+is seen to fail.
+
 The testmode run toggles scan_clk with a 10 ns period. Every run decodes `phy_data` and `phy_lane_en` each cycle and checks framing, parity, scrambling, the data slot
 grammar, every line and packet against the model, the turn rule, blanking while work waits, the video count of
 each unit, pacing, buffer fill, reset behaviour of the ports and the registers it reads.
