@@ -32,7 +32,8 @@ First review
      - serious
      - The descriptor is written at ``vid_sol`` with the length in characters, each line starts on a new
        word, and the mapper sends a line while it arrives.
-     - bench: 6,450- and 4,773-character lines and full-width 8K 4:2:0 12-bit lines against the model
+     - bench: 6,450- and 4,773-character lines and full-width 8K 4:2:0 12-bit lines against the model;
+       tests/frame: a whole 8K 4:2:0 12-bit frame of 4,320 lines
    * - R3
      - With scan_clk parked, a glitch-free mux switching on each input's edges never released the scan
        side, and a pulse count started from ``scan_en`` expired before the PLL side opened.
@@ -178,8 +179,8 @@ Second review
      - serious
      - A timing run for each OCC without case analysis on the PLL gate's enable, checking its gating
        setup and hold at both corners, and the pulse simulation repeated with extracted delays.
-     - ``make measure`` on the routed layout (at least 124 ps of gating setup and hold at SS and FF). The
-       pulse simulation with extracted delays is not run.
+     - ``make measure`` on the routed layout (at least 124 ps of gating setup and hold at SS and FF), and
+       tests/occ_sdf: the pulse test on the routed netlist with its SDF at SS and FF
 
 Changes after the first placement
 ---------------------------------

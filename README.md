@@ -23,9 +23,10 @@ run records are in [runs/](runs/README.rst).
 | port budgets: PHY 350 ps, video and packets 760 ps, APB 2.75 ns | timed against the mean clock arrival | met | sign-off (sdc, slack) |
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
+| whole 8K 4:2:0 12-bit frame against the model | 4,320 lines and 412 packets intact | met | tests/frame |
 | insertion delay at most 350 ps, frl_clk and pix_clk, func and capture | 205.9 ps and 230.0 ps at SS | met | make measure |
 | skew within frl_clk and within pix_clk at most 80 ps, macros included | 52.4 ps and 38.2 ps at SS | met | make measure |
-| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running | met | tests/occ, tests/scan |
+| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays at SS and FF, widths 0.508 and 0.851 ns at SS | met | tests/occ, tests/scan, tests/occ_sdf |
 | OCC gate enable timed at full rate | setup and hold slack of at least 124 ps at SS and FF | met | make measure |
 | SLVT at most 32% of cells | 1.9% | met | make measure |
 | utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.4%, 134.35 x 83.97 um, 1.600 | met | make measure |
@@ -46,10 +47,9 @@ only, so paths through the macros are estimates with a 10% derate.
 - Three mutants survive that no port can show (tb/README.md).
 - The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. Skew
   and hold are met.
-- Review case S6 asks also for the pulse simulation with extracted delays, which was not run. The static
-  gating check stands in.
-- R2's full 8K 4:2:0 frame is run as several full-width lines, because a frame of 4,320 lines would not
-  fit the bench's time limit.
+- The whole 8K 4:2:0 frame of review case R2 and the pulse simulation with extracted delays of case S6
+  run in `make signoff` (tests/frame, tests/occ_sdf), not in CI, since they take minutes and need the
+  routed layout.
 
 ## Using it
 
