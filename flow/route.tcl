@@ -71,6 +71,6 @@ write_db $build/9_route.odb
 puts "route: wrote $build/9_route.odb"
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules
 report_scenes "route"
 report_clock_skew

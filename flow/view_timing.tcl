@@ -41,9 +41,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Extract the routed wires
-# The router left a few nets touching another net's metal. Extraction keeps them and warns, so
-# the views are written and sign-off's LVS judges the shorts.
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+# Extraction stops on a connection fault, so a hand-off SPEF comes only from a layout without one.
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $views/frltx_$corner.spef
 puts "views: wrote $views/frltx_$corner.spef"
 
