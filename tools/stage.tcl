@@ -40,11 +40,5 @@ if {$stage in {route fill}} {
     lappend allowed DRT-9910 DRT-9890 DRT-9919 DRT-9973
 }
 
-# Let extraction go on over the router's shorts
-# The shorts among the leftover violations make extraction refuse the layout (RCX-0572,
-# RCX-0577), so it runs with -allow_connection_faults and the timing reports stay.
-if {$stage in {route final}} {
-    lappend allowed RCX-0572 RCX-0577
-}
 check_run -allow $allowed [dict get $checks $stage]
 source flow/$stage.tcl
