@@ -88,4 +88,4 @@ rate, has setup and hold slack of +666 and +230 ps (frl, SS), +807 and +124 ps (
 The macros' clock pins arrive 26 to 40 ps after the flops' mean at the slow corner, where the plan allowed
 them up to 40 ps early. Skew and hold are met either way, so the tree was left as it is.
 
-.. image:: routed.png
+The picture of this run was replaced by layout.png, drawn from the layout of run 6.

@@ -6,8 +6,9 @@ and the specification's uncertainty: from the router's timer at placement for ru
 sign-off's own extraction in all three modes for runs 3 to 5. Area is the standard-cell area without
 macros.
 
-The pictures placed.png and routed.png are drawn by ``scripts/layout_picture`` from the placed and routed
-DEF of run 5, and signoff.csv is written by the sign-off command's ``--record`` in run 5.
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of run 6. It shows
+the register files, the pins by interface and the registers coloured by clock, without the supply
+mesh and the signal wires. signoff.csv is written by the sign-off command's ``--record``.
 
 The RTL is frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
 from a sign-off report, a review or a failing test.

@@ -1,4 +1,4 @@
-# Layout picture
+# Layout picture geometry
 
 source flow/settings.tcl
 
@@ -7,9 +7,119 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-# The caller passes a DEF without its supply wiring, whose straps would hide the cells.
 read_def $::env(PICTURE_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Draw it
-puts "picture: writing $::env(PICTURE_PNG)"
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Write one box in um
+proc box_line {kind name box} {
+    set scale [expr {1.0 / $::dbu}]
+    return [format "%s %s %.3f %.3f %.3f %.3f" $kind $name \
+        [expr {[$box xMin] * $scale}] [expr {[$box yMin] * $scale}] \
+        [expr {[$box xMax] * $scale}] [expr {[$box yMax] * $scale}]]
+}
+
+# Find a clock port behind a chain of buffers
+proc port_behind {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^(frl|pix|apb)_clk$} [$bterm getName] -> domain]} {
+                return $domain
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Find the clock root of a register
+# The walk goes up through the tree's buffers, inverters and clock gates to a clock port or a
+# clock controller. The APB clock's test multiplexer is a plain gate, found by its clock input.
+proc clock_domain {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        foreach bterm [$net getBTerms] {
+            return [string map {_clk {}} [$bterm getName]]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_occ_(frl|pix)} [$inst getName] -> domain]} {
+            return $domain
+        }
+        foreach candidate [$inst getITerms] {
+            if {![$candidate isInputSignal]} continue
+            set domain [port_behind [$candidate getNet]]
+            if {$domain ne ""} {
+                return $domain
+            }
+        }
+        set iterm NULL
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set iterm $candidate
+                break
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return none
+        }
+    }
+    return none
+}
+
+# Classify the cells
+# Registers take the domain of their clock. Other cells are drawn as logic, clock tree or filler.
+set output [open $::env(PICTURE_GEOMETRY) w]
+puts $output [box_line die frltx [$block getDieArea]]
+puts $output [box_line core frltx [$block getCoreArea]]
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        puts $output [box_line macro [$inst getName] $box]
+        continue
+    }
+    set kind logic
+    set cell [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+        set kind filler
+    } elseif {[$master isSequential]} {
+        set clock NULL
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set clock $iterm
+            }
+        }
+        set kind [expr {$clock eq "NULL" ? "latch" : "[clock_domain $clock]_register"}]
+    } elseif {[regexp {^(clkbuf|clkload|clock_)} [$inst getName]] || [regexp {^ICG} $cell]} {
+        set kind clock
+    }
+    dict incr counts $kind
+    puts $output [box_line $kind - $box]
+}
+
+# Write the signal pins
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $output [box_line pin [$bterm getName] $box]
+        }
+    }
+}
+close $output
+dict for {kind count} $counts {
+    puts "picture: $count $kind cells"
+}
+puts "picture: wrote $::env(PICTURE_GEOMETRY)"

@@ -9,7 +9,7 @@ macros, in three modes: functional, scan shift and at-speed capture.
 The block is **signed off**: the whole sign-off run gives SIGNOFF PASS in all three modes at the slow,
 typical and fast corners, and the project's own checks pass. The RTL is frozen at commit a1e158f.
 
-![routed layout](runs/routed.png)
+![floorplan of the routed layout](runs/layout.png)
 
 ## Targets and results
 
