@@ -29,6 +29,10 @@ SIMULATE = $(PINNED) poppy sim
 # These tests hold to four threads on the first four cores.
 ROUTE_TEST = taskset -c 0-3 laypnr -threads 4 -no_splash -exit
 
+# Equivalence of two layout netlists
+# Arguments: golden netlist, candidate netlist, work folder.
+PROVE_NETLISTS = taskset -c 0-3 tools/netlist_equivalence.sh
+
 # Simulator with extracted delays
 # Arguments: corner, SDF, scope, top module, file list, include folder.
 SIMULATE_TIMED = tools/simulate_timed.sh
