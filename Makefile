@@ -185,23 +185,30 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final_gds.sum
 gds: $(FLOW)/11_final.gds
 
 # Hand-off views
-# Each corner's timing view and SPEF come from a session that reads that corner alone.
+# Each corner's timing view and SPEF come from a session that reads that corner alone, and each
+# mode's constraints from a session at the slow corner, as sign-off reads them.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift capture
 
 $(VIEWS)/views.sum: $(FLOW)/11_final.odb FORCE
-	$(call stamp,$@,$< flow/view_timing.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
+	$(call stamp,$@,$< flow/view_timing.tcl flow/view_constraints.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
 
 $(VIEWS)/frltx.lef: $(VIEWS)/views.sum
 	@mkdir -p $(LOGS)
-	@echo "views: abstract, pin order, constraints and netlist"
-	@FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) VIEWS=$(VIEWS) $(ROUTE_CHECK) flow/view_abstract.tcl > $(LOGS)/view_abstract.log 2>&1 \
-	|| { tail -20 $(LOGS)/view_abstract.log; echo "views: abstract FAILED"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	echo "views: timing model and parasitics at the $$corner corner"; \
 	FLOW_BUILD=$(FLOW) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(ROUTE_CHECK) flow/view_timing.tcl > $(LOGS)/view_timing_$$corner.log 2>&1 \
 	|| { tail -20 $(LOGS)/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	echo "views: constraints of the $$mode mode"; \
+	FLOW_BUILD=$(FLOW) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(ROUTE_CHECK) flow/view_constraints.tcl > $(LOGS)/view_constraints_$$mode.log 2>&1 \
+	|| { tail -20 $(LOGS)/view_constraints_$$mode.log; echo "views: $$mode constraints FAILED"; exit 1; }; \
+	done
+	@echo "views: abstract, pin order and netlist, and checks of every view"
+	@FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) VIEWS=$(VIEWS) $(ROUTE_CHECK) flow/view_abstract.tcl > $(LOGS)/view_abstract.log 2>&1 \
+	|| { tail -20 $(LOGS)/view_abstract.log; echo "views: abstract FAILED"; exit 1; }
 
 $(VIEWS)/frltx.gds: $(FLOW)/11_final.gds
 	@mkdir -p $(VIEWS)
@@ -241,6 +248,7 @@ measure: views
 signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
 	$(MAKE) --no-print-directory tests || status=1; \
@@ -341,3 +349,11 @@ test_measure: views
 test_occ_sdf: $(FLOW)/11_final.def views
 	@echo "tests: clock controller pulses with extracted delays"
 	ROUTER="$(ROUTE_TEST)" SIMULATOR="$(SIMULATE_TIMED)" tests/occ_sdf/run build/tests/occ_sdf $(FLOW) $(VIEWS)
+
+# Checks of the hand-off views
+# They need the routed block and the sign-off report, so they run after the sign-off and not in CI.
+.PHONY: test_views
+
+test_views: $(FLOW)/11_final.def views
+	@echo "tests: hand-off views against the layout, flat timing and sign-off"
+	ROUTER="$(ROUTE_TEST)" PROVER="$(PROVE_NETLISTS)" tests/views/run $(FLOW) $(VIEWS) build/tests/views

@@ -8,18 +8,43 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Write the abstract and the netlist
-write_abstract_lef -bloat_occupied_layers $views/frltx.lef
+write_abstract_lef -bloat_occupied_layers $views/frltx_die.lef
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $views/frltx.v
-puts "views: wrote $views/frltx.lef and $views/frltx.v"
+puts "views: wrote $views/frltx_die.lef and $views/frltx.v"
 
-# Write the constraints of each mode
-# The port budgets in them count from the built tree's mean arrival.
-set_propagated_clock [all_clocks]
-foreach mode $modes {
-    set_mode $mode
-    write_sdc $views/frltx_$mode.sdc
-    puts "views: wrote $views/frltx_$mode.sdc"
+# Move the abstract to the die's lower-left corner
+# The die starts at the floorplan's offset from the origin, and the abstract keeps the die's
+# coordinates with the upper-right corner as its size. Each rectangle moves by the offset, the size
+# becomes the die's, and the GDS origin is given as the foreign cell's offset.
+set die [$block getDieArea]
+set offset_x [expr {[$die xMin] / double($dbu)}]
+set offset_y [expr {[$die yMin] / double($dbu)}]
+set source [open $views/frltx_die.lef]
+set lines [split [read $source] \n]
+close $source
+set moved {}
+set rectangles 0
+foreach line $lines {
+    if {[regexp {^(\s*RECT\s+(?:MASK\s+\d+\s+)?)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> head x1 y1 x2 y2]} {
+        set line [format "%s%.3f %.3f %.3f %.3f ;" $head [expr {$x1 - $offset_x}] [expr {$y1 - $offset_y}] \
+            [expr {$x2 - $offset_x}] [expr {$y2 - $offset_y}]]
+        incr rectangles
+    } elseif {[regexp {^(\s*)SIZE\s} $line -> indent]} {
+        set line [format "%sSIZE %.3f BY %.3f ;" $indent [expr {([$die xMax] - [$die xMin]) / double($dbu)}] \
+            [expr {([$die yMax] - [$die yMin]) / double($dbu)}]]
+    } elseif {[regexp {^(\s*)FOREIGN\s+(\S+)} $line -> indent name]} {
+        set line [format "%sFOREIGN %s %.3f %.3f ;" $indent $name [expr {-$offset_x}] [expr {-$offset_y}]]
+    } elseif {[regexp {\m(RECT|POLYGON|ORIGIN)\M} $line]} {
+        error "views: unexpected abstract line '$line'"
+    }
+    lappend moved $line
 }
+set lef [open $views/frltx.lef w]
+puts -nonewline $lef [join $moved \n]
+close $lef
+file delete $views/frltx_die.lef
+puts [format "views: wrote $views/frltx.lef with %d rectangles moved by %.3f %.3f um" $rectangles \
+    [expr {-$offset_x}] [expr {-$offset_y}]]
 
 # List the pins by edge
 # Each line gives the edge, the position along it from the south or west end in um, the layer and

@@ -38,6 +38,12 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $undriven
 set_propagated_clock [all_clocks]
+
+# Leave the reset pins out of the model
+# Each reset pin is bounded by one period from the pin with the clock latency ignored, which a
+# setup arc against the clock pin cannot express: the arc would subtract the insertion delay. The
+# model has no arc for them, and the bound stands in each mode's constraints.
+set_false_path -from [get_ports {frl_rst_n pix_rst_n apb_rst_n}]
 source $platform/setRC.tcl
 
 # Extract the routed wires
