@@ -16,7 +16,7 @@ COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC)
 SIGNOFF := signoff/frltx.toml
 
 .PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds views measure signoff \
+	cts repair route fill final gds views measure paths signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
@@ -242,6 +242,22 @@ measure: views
 	tclsh scripts/measure_summary.tcl $(MEASURE) || status=1; \
 	exit $$status
 
+# Limiting paths of the routed block
+# The worst path of each clock, of the register files' read and write sides, and the worst hold
+# paths, reported with each corner's extracted wires for the run records.
+PATHS := build/paths
+
+paths: views
+	@mkdir -p $(PATHS)
+	@for run in func:slow func:fast capture:slow shift:fast; do \
+	mode=$${run%:*}; corner=$${run#*:}; \
+	echo "paths: $$mode mode, $$corner corner"; \
+	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/path_report.tcl > $(PATHS)/$${mode}_$$corner.log 2>&1 \
+	|| { tail -5 $(PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	grep -E "^path_report: |slack \(" $(PATHS)/$${mode}_$$corner.log; \
+	done
+
 # Sign-off of the routed block
 # The command runs whole in its default folder, and the own measurements and their tests on bad
 # inputs follow even when it fails, so that one run gives every figure.
@@ -250,6 +266,7 @@ signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
 	$(MAKE) --no-print-directory tests || status=1; \
 	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
