@@ -196,7 +196,10 @@ Changes after the first placement
      - covered by
    * - A1
      - The netlist came to 17,908 cells and about 2,600 um2, a third of the estimate, so the 179 x 112 um
-       outline placed at 27% against the specification's 52%.
+       outline placed at 27% against the specification's 52%. The routed block has 28,330 placed
+       instances without fill and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from
+       18,020 synthesised cells (run 6), so the corrected estimate is about 28,000 placed instances,
+       against the first estimate of 47,000.
      - serious
      - The outline is computed from the measured netlist, taps and a 15% buffer allowance, 134.35 x
        83.97 um. The macro rows keep their arrangement, and the band takes 53% of the width. Two rows of

@@ -6,7 +6,9 @@ display pipe or the DSC encoder, and audio and InfoFrame packets, arrive on ``pi
 They are packed into 256-bit words and held in ten two-clock SRAM macros. On ``frl_clk`` the block maps
 them into FRL character blocks with Reed-Solomon parity, and four lane tails scramble, encode 16b/18b and
 gear each lane down to 12 bits a cycle for the PHY, which abuts the east edge. The block is laid out flat
-in ASAP7 at 1.0 GHz, with about 47,000 placed instances.
+in ASAP7 at 1.0 GHz. It has 28,330 placed instances without fill and decap cells (24,804 standard cells,
+3,516 taps and 10 macros) from 18,020 synthesised cells, against a first estimate of 47,000. The
+corrected estimate is about 28,000 placed instances.
 
 Ports, registers and what can be observed at them are given in the interface description
 (doc/interface.rst). This document gives the function that the RTL, the reference model and the testbench
@@ -609,5 +611,6 @@ Size
 ``ACC_WIDTH``, the formatter's accumulator width, is the size parameter: 512 bits planned, 384 to 768
 accepted. It sets only the formatter's buffering, since the link sets the throughput. The first synthesis
 at 512 gave 16,719 cells, and 768 adds about 1,300, so ``ACC_WIDTH`` is 768, the value that comes nearest
-the estimate of 47,000 placed instances. The block then places about 23,000 instances, taps included. The
-run records give the counts.
+the first estimate of 47,000 placed instances. The routed block has 28,330 placed instances without fill
+and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 synthesised cells, so the
+corrected estimate is about 28,000 placed instances. These counts are from run 6 of the run records.
