@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 5. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 6. Area is the standard-cell area without
 macros.
 
 The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of run 6. It shows
@@ -76,3 +76,13 @@ from a sign-off report, a review or a failing test.
      - 0
      - 24,804 cells, 3,098 um2, 52.4%
      - `Sign-off <05-sign-off.rst>`_
+   * - 6
+     - 8513390, fresh clone
+     - synthesis to GDS, whole sign-off and own scripts, SIGNOFF PASS
+     - +99.1, worst of all clocks
+     - 0
+     - +9.9 (shift, FF)
+     - 0
+     - 0
+     - 24,804 cells, 3,098 um2, 52.4%
+     - `Clean checkout <06-clean-checkout.rst>`_
