@@ -3,12 +3,14 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description (doc/interface.rst).
+interface description. Every figure below is from the release layout, run 6 of the run records, unless a
+row names another source.
 
 Views
 -----
 
-``make views`` builds every view from the committed files into build/views.
+``make views`` builds every view from the committed files into build/views, and ``make test_views`` checks
+each of them against the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -16,40 +18,65 @@ Views
    * - view
      - file
      - use
+     - checked against
    * - layout
      - ``frltx.gds``
      - the merged GDS, with the SRAM macros as empty cells that the top's GDS merge fills
+     - the GDS that sign-off's DRC and LVS passed, by digest
    * - abstract
      - ``frltx.lef``
      - size, pins and obstructions for the top's floorplan and router
+     - the routed DEF and the pin order: size, every pin's layer, edge and position, obstructions of
+       M1 to M7 over the core
    * - timing models
      - ``frltx_slow.lib``, ``frltx_typical.lib``, ``frltx_fast.lib``
      - port timing for each corner, each written in a session of its own from constraints without a
        driving cell
+     - flat timing of the routed netlist with the same SPEF and budgets, port by port
    * - netlist
      - ``frltx.v``
-     - the routed netlist, for the top's netlist and gate-level simulation
+     - the routed netlist without fill, tap and decap cells, for the top's netlist and gate-level
+       simulation
+     - the final netlist, by the equivalence checker
    * - parasitics
      - ``frltx_slow.spef``, ``frltx_typical.spef``, ``frltx_fast.spef``
      - for flat timing of the top
+     - every loaded driver annotated, every routed net present
    * - constraints
      - ``frltx_func.sdc``, ``frltx_shift.sdc``, ``frltx_capture.sdc``
-     - each mode's constraints as the block was signed off
+     - each mode's constraints as the block was signed off, written at the slow corner with extracted
+       wires
+     - sign-off's worst slacks at SS and FF, in a session that reads only the views
    * - pin order
      - ``frltx_pins.txt``
      - each pin's edge, position, layer and name, in order along its edge
+     - the routed DEF
 
 Placement and pins
 ------------------
 
-The block is 138.35 x 87.97 um, with its core of 134.35 x 83.97 um 2 um inside the die edge. Place it with
-its east edge against the PHY, in orientation R0, so that the PHY bus lines up: lane 0 in the south, each
-lane as ``phy_data[12n]`` to ``phy_data[12n+11]`` and then ``phy_lane_en[n]``, with ``frl_clk`` and
-``frl_rst_n`` between lanes 1 and 2. The display pipe and DSC encoder connect on the west edge, and the APB,
-scan and test control on the north edge.
+The block is 138.352 x 87.970 um, with its core of 134.352 x 83.970 um 2 um inside the die edge. The
+abstract's origin is the die's lower-left corner. In the GDS that corner lies at (0.052, 0.160) um, which
+the abstract gives as ``FOREIGN frltx -0.052 -0.160``, so a placement from the LEF puts the GDS in place.
 
-Signals use M1 to M7 inside the block, so the top can route over it on M8 and M9 only for power. The
-block's supply pins, VDD and VSS, are on M9.
+Place the block with its east edge against the PHY, in orientation R0, so that the PHY bus lines up:
+lane 0 in the south, each lane as ``phy_data[12n]`` to ``phy_data[12n+11]`` and then ``phy_lane_en[n]``,
+with ``frl_clk`` and ``frl_rst_n`` between lanes 1 and 2. The display pipe and the DSC encoder connect on
+the west edge, and the APB, scan and test control on the north edge. Signal pins are on M4 (west and
+east) and M5 (north).
+
+Signals use M1 to M7 inside the block, so the top can route over it on M8 and M9 only for power.
+
+Supply and IR drop
+------------------
+
+The supply pins, VDD and VSS, are the block's M9 straps over the core. Connect the top's M9 grid to them
+along their whole length. The specification's limit of 2.5% static IR drop a rail is shared between the
+levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 1.08%
+(7.6 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
+remaining 1.42%.
+
+In the workload run the block takes 82.3 mW at the typical corner, 74.2 mW of it in the ten macros.
 
 Clocks
 ------
@@ -59,30 +86,44 @@ Clocks
 
    * - clock
      - period
-     - insertion delay, pin to flops and macros, SS / FF
+     - insertion delay to flops and macros, SS
+     - insertion delay to flops and macros, FF
+     - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 153 to 206 ps / 95 to 127 ps
+     - 153.4 to 205.9 ps
+     - 95.4 to 126.5 ps
+     - 149.4 / 94.0 ps
    * - pix_clk
      - 1.6835 ns
-     - 192 to 230 ps / 114 to 139 ps
+     - 191.8 to 230.0 ps
+     - 114.3 to 138.5 ps
+     - 183.0 / 112.2 ps
    * - apb_clk
      - 5.000 ns
-     - about 120 ps at SS
+     - about 123 ps
+     - about 78 ps
+     - 122.6 / 78.4 ps
    * - scan_clk
      - 10.000 ns
      - test only
+     - test only
+     - 198.6 / 117.4 ps in shift
 
-The insertion delay includes the on-chip clock controller at each fast clock pin. Balance the PHY's and the
-display pipe's trees to these figures, which come from the signed-off layout (run 5 of the run records).
+The insertion delays of frl_clk and pix_clk are the same in func and capture mode, because both reach the
+registers through the clock controller's PLL gate. They are measured by ``make measure`` with each
+corner's extracted wires, and include the clock controller at each fast clock pin. The macros' clock pins
+are the latest sinks: frl_clk reaches them 39.7 ps and pix_clk 26.0 ps after the flops' mean at SS. Skew
+is 52.4 ps (frl_clk) and 38.2 ps (pix_clk) at SS, and 31.1 and 24.3 ps at FF. The mean arrivals are
+sign-off's. Balance the PHY's tree to frl_clk's and the display pipe's tree to pix_clk's mean arrival.
+
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes
 through a synchroniser.
 
 Port timing
 -----------
 
-The block was signed off with these budgets outside it, counted from the mean clock arrival at the port
-registers.
+The block was signed off with these budgets outside it.
 
 .. list-table::
    :header-rows: 1
@@ -99,18 +140,29 @@ registers.
    * - ``apb_p*``
      - 2.75 ns of apb_clk
      - func
+   * - ``frl_rst_n``, ``pix_rst_n``, ``apb_rst_n``
+     - one period of the domain's clock from the pin, with clock latency ignored
+     - func
 
-Every port has a buffer beside its pin, and every data port is registered inside the block. The reset pins
-are asynchronous and may be asserted at any time. ``vid_ready``, ``pkt_tready``, ``apb_pready``,
-``phy_lane_en`` and ``phy_data`` fall as soon as their domain's reset is asserted, with or without a clock.
+Each budget counts from the clock's mean arrival at its port registers. The constraints express this with
+``-reference_pin`` on one register whose arrival is nearest that mean: ``gen_lane[1].u_lane.data_q[4]``
+for frl_clk, ``u_line_buffer.wr_word_q[240]`` for pix_clk and ``u_regs.prdata_q[19]`` for apb_clk. Every
+data port has a buffer beside its pin and is registered inside the block. Minimum delays are 0 ps.
 
-Power
------
+The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
+arc in the models, because their bound ignores clock latency and an arc against the clock pin would
+subtract it. Apply the bound of the table at the top. The APB input setup arcs read up to 1.4 ps less
+slack than flat timing of the block, which is on the safe side.
 
-In the workload run of the bench the block takes 82 mW at the typical corner, 74 mW of it in the ten
-macros. The block's own static IR drop is 1.1% of the supply with the supply fed over its M9 pins. The
-specification's limit of 2.5% a rail is the block's share. The top level's own drop adds to it, so the top's
-grid must keep its drop at the block's pins within the rest of the SoC's budget.
+Reset behaviour
+---------------
+
+The reset pins are asynchronous and may be asserted at any time. Each is released inside the block
+through a two-stage synchroniser of its own domain, so the top may release it at any time too.
+``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` fall as soon as their
+domain's reset is asserted, with or without a clock. After a pix_clk reset, ``vid_ready`` and
+``pkt_tready`` stay low until the configuration copy has arrived from the APB domain. While ``test_mode``
+is high, the reset pins reach the registers directly, so that the tester controls them.
 
 Test
 ----
@@ -143,7 +195,27 @@ the flops follows the placement, and the routed netlist is the reference for pat
      - 0 / 0
      - running
 
-In an at-speed capture the block's clock controller passes exactly two pulses of that domain's PLL clock,
-starting eight PLL cycles after it has seen ``scan_en`` fall. Wait at least sixteen cycles of that PLL
-clock before raising ``scan_en`` again. The test inputs are static within a pattern, and the reset pins
-reach the registers directly while ``test_mode`` is high.
+In an at-speed capture the block's clock controller passes exactly two full-width pulses of that
+domain's PLL clock. ``scan_en`` passes a two-stage synchroniser on the PLL clock and a count of eight, so
+the pulses are the 11th and 12th rising edges after the first edge that samples ``scan_en`` low, or one
+edge later when the fall arrives close to an edge. Raise ``scan_en`` again no earlier than 16 cycles of
+that PLL clock after it fell. The pulse count and width are checked by the pulse test at zero delay and on
+the routed netlist with extracted delays at SS and FF (widths 0.508 and 0.851 ns at SS, 0.503 and
+0.847 ns at FF, for frl_clk and pix_clk). The edge positions follow from the controller's RTL and are not
+measured by a test. The test inputs are static within a pattern.
+
+Estimates
+---------
+
+The register files have a typical timing view only, which the constraints derate by 10% either way at
+every corner. The read and write paths of the register files (setup +186.8 ps on the read path into the
+unpacker at SS, hold +25.1 ps on the read address at FF), the macros' share of power (74.2 mW) and the
+IR drop that follows from it are therefore estimates.
+
+Shared definitions
+------------------
+
+Some of the link's coding is the block's own definition and not the HDMI specification's, and the PHY
+and any receiver model must use the same. They are given in the plan: the control character codes
+(section Characters), the data slot kinds (section Data slots), and the scrambler, the 16b/18b code and
+the gearbox order (section Lane tail). The PHY sends ``phy_data[12n]`` first.
