@@ -92,11 +92,13 @@ foreach line [split [read_text $::env(CHECK_TABLE)] \n] {
         && [string is double -strict [lindex $line 3]] && [string is double -strict [lindex $line 4]]} {
         lassign $line - clock pin late early
         dict set references $clock [dict create pin $pin late $late early $early]
-    } elseif {[lindex $line 0] eq "port" && [llength $line] == 8 && [lindex $line 2] in {input output}
-        && [lsearch -not -regexp [lrange $line 4 7] {^(INF|-?[0-9.]+(e-?[0-9]+)?)$}] < 0} {
-        lassign $line - name direction clocks setup setup_credit hold hold_credit
+    } elseif {[lindex $line 0] eq "port" && [llength $line] == 11 && [lindex $line 2] in {input output}
+        && [lsearch -not -regexp [lrange $line 4 7] {^(INF|-?[0-9.]+(e-?[0-9]+)?)$}] < 0
+        && [lsearch -not -regexp [lrange $line 8 10] {^-?[0-9.]+(e-?[0-9]+)?$}] < 0} {
+        lassign $line - name direction clocks setup setup_credit hold hold_credit shift setup_bend hold_bend
         dict set flat $name [dict create direction $direction clocks $clocks setup $setup hold $hold \
-            setup_credit $setup_credit hold_credit $hold_credit]
+            setup_credit $setup_credit hold_credit $hold_credit shift $shift \
+            setup_bend $setup_bend hold_bend $hold_bend]
     } else {
         give_up "read flat slacks" "unread line in $::env(CHECK_TABLE): $line"
     }
@@ -317,10 +319,13 @@ report_worst_slack -min
 
 # Compare each data port
 # The model's slack must equal the flat slack less the clock path credit of the flat worst path,
-# which the model cannot take. Both sessions drive the ports ideally, so every input check is
-# looked up at the first point of its transition axes, and the tolerance is half the last digit
-# that the model prints (0.005 ps) and 0.001 ps for the single-precision sums near 5 ns. An
-# output adds the bound of its load interpolation.
+# which the model cannot take. An input's flat setup slack is the one with the other data inputs
+# held at their limits, as the model's late arcs assume, and the move from ideal inputs is shown
+# beside it. Both sessions drive the ports ideally, so every input check is looked up at the first
+# point of its transition axes, and the tolerance is half the last digit that the model prints
+# (0.005 ps) and 0.001 ps for the single-precision sums near 5 ns. An output adds its load
+# interpolation error, the larger of the bound from the model's own points and the miss that the
+# flat netlist shows at the port's real load.
 set clock_ports [dict create frl_clk frl_clk pix_clk pix_clk apb_clk apb_clk scan_clk scan_clk]
 set rounding 0.006
 set worst [dict create]
@@ -363,10 +368,10 @@ foreach name [lsort -dictionary [dict keys $flat]] {
         continue
     }
 
-    # Find the tolerance of the port
-    set tolerance $rounding
+    # Bound the load interpolation of the port
+    set bound 0
     if {$direction eq "output"} {
-        set tolerance [expr {$tolerance + [load_bound $pin_arcs]}]
+        set bound [load_bound $pin_arcs]
     } else {
         foreach arc $pin_arcs {
             foreach entry [dict get $arc tables] {
@@ -399,10 +404,12 @@ foreach name [lsort -dictionary [dict keys $flat]] {
         incr compared
         set credit [dict get $port ${side}_credit]
         set difference [expr {$model_slack - ($flat_slack - $credit)}]
+        set tolerance [expr {$rounding + max($bound, [dict get $port ${side}_bend])}]
         set ok [expr {abs($difference) <= $tolerance}]
-        set row "%-16s %-6s %-5s flat %9.3f credit %6.3f model %9.3f difference %8.3f tolerance %6.3f ps%s"
-        puts "view_check_ports_model: [format $row $name $direction $side $flat_slack $credit $model_slack \
-            $difference $tolerance [expr {$ok ? "" : "  OUTSIDE"}]]"
+        set shift [expr {$side eq "setup" ? [dict get $port shift] : 0}]
+        set row "%-16s %-6s %-5s flat %9.3f held %6.3f credit %6.3f model %9.3f difference %8.3f bend %6.3f tolerance %6.3f ps%s"
+        puts "view_check_ports_model: [format $row $name $direction $side $flat_slack $shift $credit $model_slack \
+            $difference [dict get $port ${side}_bend] $tolerance [expr {$ok ? "" : "  OUTSIDE"}]]"
         if {!$ok} {
             lappend outside [format "%s %s %+.3f ps" $name $side $difference]
         }
