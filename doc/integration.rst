@@ -3,8 +3,8 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. Every figure below is from the release layout, run 6 of the run records, unless a
-row names another source.
+interface description. Every figure below is from the layout of release 1.0, run 7 of the run records,
+which is identical to run 6's, unless a row names another source.
 
 Views
 -----
@@ -151,8 +151,10 @@ data port has a buffer beside its pin and is registered inside the block. Minimu
 
 The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
 arc in the models, because their bound ignores clock latency and an arc against the clock pin would
-subtract it. Apply the bound of the table at the top. The APB input setup arcs read up to 1.4 ps less
-slack than flat timing of the block, which is on the safe side.
+subtract it. Apply the bound of the table at the top. Checked against flat timing of the routed block,
+every port's arcs agree within the check's tolerance except at 13 APB sides. There the APB outputs read
+up to 0.44 ps less slack than flat timing, and two APB input holds up to 0.009 ps more, against a
+tolerance of 0.006 ps (run 7).
 
 Reset behaviour
 ---------------

@@ -3,10 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 6. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 7. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of run 6. It shows
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of runs 6 and 7, which are identical. It shows
 the register files, the pins by interface and the registers coloured by clock, without the supply
 mesh and the signal wires. signoff.csv is written by the sign-off command's ``--record``.
 
@@ -86,3 +86,13 @@ from a sign-off report, a review or a failing test.
      - 0
      - 24,804 cells, 3,098 um2, 52.4%
      - `Clean checkout <06-clean-checkout.rst>`_
+   * - 7
+     - d8ad515, fresh clone, release 1.0
+     - synthesis to GDS, whole sign-off with the release bars, own scripts, SIGNOFF PASS
+     - +99.1, worst of all clocks
+     - 0
+     - +9.9 (shift, FF)
+     - 0
+     - 0
+     - 24,804 cells, 3,098 um2, 52.4%
+     - `Release 1.0 <07-release.rst>`_

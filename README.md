@@ -6,15 +6,22 @@ with Reed-Solomon parity, and sends them to the four-lane PHY at the east edge a
 the 1.0 GHz link clock. The block is RTL in SystemVerilog, laid out flat in ASAP7 with ten two-clock SRAM
 macros, in three modes: functional, scan shift and at-speed capture.
 
-The block is **signed off**: the whole sign-off run gives SIGNOFF PASS in all three modes at the slow,
-typical and fast corners, and the project's own checks pass. The RTL is frozen at commit a1e158f.
+The block is **signed off**: rebuilt from a clean checkout, the whole sign-off gives SIGNOFF PASS in all
+three modes at the slow, typical and fast corners, with the release bars, and the project's own checks of
+the specification's targets pass. One check of the hand-off views is open (below). The RTL is frozen at
+commit a1e158f, and release 1.0 is commit d8ad515.
 
 ![floorplan of the routed layout](runs/layout.png)
 
+The picture shows the register files in a north and a south row across the middle of the core, with logic
+in the channel between them, the pix_clk registers (orange) beside the video and packet pins on the west
+edge, the frl_clk registers (blue) beside the PHY pins on the east edge, and the APB registers (green)
+under the APB pins on the north edge.
+
 ## Targets and results
 
-Figures from the layout of commit 25c4387 (run 5), from sign-off unless a row names another source. The
-run records are in [runs/](runs/README.rst).
+Figures from run 7, release 1.0 (commit d8ad515) rebuilt from synthesis in a fresh clone, whose layout is
+identical to run 6's, from sign-off unless a row names another source. The run records are in [runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
@@ -24,12 +31,13 @@ run records are in [runs/](runs/README.rst).
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
 | whole 8K 4:2:0 12-bit frame against the model | 4,320 lines and 412 packets intact | met | tests/frame |
-| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture | 205.9 ps and 230.0 ps at SS | met | make measure |
+| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture | 205.9 ps and 230.0 ps at SS, 126.5 ps and 138.5 ps at FF | met | make measure |
 | skew within frl_clk and within pix_clk at most 80 ps, macros included | 52.4 ps and 38.2 ps at SS | met | make measure |
-| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays at SS and FF, widths 0.508 and 0.851 ns at SS | met | tests/occ, tests/scan, tests/occ_sdf |
+| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays, widths 0.508 and 0.851 ns at SS, 0.503 and 0.847 ns at FF | met | tests/occ, tests/scan, tests/occ_sdf |
 | OCC gate enable timed at full rate | setup and hold slack of at least 124 ps at SS and FF | met | make measure |
 | SLVT at most 32% of cells | 1.9% | met | make measure |
-| utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.4%, 134.35 x 83.97 um, 1.600 | met | make measure |
+| utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.4%, core 134.35 x 83.97 um, 1.600 | met | make measure |
+| outline goal, die area at most 12,200 um2 | 12,170.8 um2, die 138.35 x 87.97 um | met | sign-off (goals) |
 | pin edges and lane order | PHY east in lane order, video and packets west, APB, scan and test north | met | floorplan check |
 | signals M1 to M7, M8 and M9 power only | no signal above M7 | met | sign-off (routing) |
 | static IR drop at most 2.5% a rail, 3 mW a macro | 1.08% | met | sign-off (ir) |
@@ -37,25 +45,56 @@ run records are in [runs/](runs/README.rst).
 | four-state reset check | no control output unknown after reset | met | tests/xcheck |
 
 Power in the workload run is 82.3 mW, of it 74.2 mW in the macros. The macro timing views are typical
-only, so paths through the macros are estimates with a 10% derate.
+only, so paths through the macros are estimates with a 10% derate. The block has 28,330 placed instances
+without fill and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 synthesised
+cells, against a first estimate of 47,000. The corrected estimate is about 28,000.
+
+The limiting paths are the pacing rate into the mapper's credit bound (frl_clk, +89 ps with the hand-off
+SPEF), the formatter's line length arithmetic (pix_clk, +125 ps) and the scan inputs' hold in shift at FF
+(+9.9 ps). Run 6 gives each with what a faster grade would change.
 
 ## What is open
 
-- The design came to about 18,000 synthesised cells and 24,800 placed cells, against an estimate of
-  47,000 placed instances, with `ACC_WIDTH` at the top of its range. The outline was sized from the
-  measured netlist, as the design review records.
+- The hand-off timing models miss flat timing of the routed block at 13 APB port sides at SS, TT and FF:
+  the APB outputs read up to 0.44 ps less slack (apb_prdata[4] hold at SS), and two APB input holds up to
+  0.009 ps more, against derived tolerances of 0.006 to 0.3 ps. Every other port agrees. The model
+  writer's own table values are off by a nearly constant 0.1 to 0.4 ps, and the cause was not found
+  (runs/07-release.rst). `make test_views` fails on it, so `make signoff` ends with an error after every
+  other step has passed, and the item stands in signoff/pending as `views_port_models`.
 - Three mutants survive that no port can show (tb/README.md).
-- The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. Skew
-  and hold are met.
+- The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. This
+  costs the read path setup, which keeps +186.8 ps, and the write side hold, met with buffers at +25.1 ps.
+- The hand-off constraints give shift hold at SS 13.9 ps more slack than sign-off (+39.1 against
+  +25.3 ps), because each reads its own extraction and chooses its own reference register for the scan
+  inputs' budgets. Both are within the record tolerance of 20 ps.
 - The whole 8K 4:2:0 frame of review case R2 and the pulse simulation with extracted delays of case S6
   run in `make signoff` (tests/frame, tests/occ_sdf), not in CI, since they take minutes and need the
   routed layout.
+
+## Release 1.0
+
+Release 1.0 is commit d8ad515. Rebuilt from a fresh clone by `make signoff` (29 minutes on eight
+cores), it gives SIGNOFF PASS with 29 checks, and `signoff run signoff/frltx.toml --release` gives
+SIGNOFF PASS with 29 checks, lock, goals and record included (runs/07-release.rst).
+
+Signed off: setup, hold, electrical limits, crossings, equivalence, routing, DRC, LVS, IR drop, power,
+the bench with coverage and mutants, and the outline goal, by the sign-off command; insertion delay,
+skew, SLVT share, utilisation and the clock controller's gates and pulses by the project's own scripts.
+
+Open: the port-model residual of the view checks (signoff/pending, `views_port_models`) and the listed
+weaknesses above.
+
+To rebuild, run `make signoff` in a clone with the tools on PATH. The views land in build/views: the
+GDS, the abstract, the Liberty models and SPEF of each corner, the netlist, the constraints of each
+mode and the pin order. The integration notes (doc/integration.rst) say how to use them.
 
 ## Using it
 
 `make signoff` rebuilds every stage to GDS and the hand-off views (`make views`: GDS, LEF, Liberty for
 each corner, netlist, SPEF, SDC for each mode and the pin order, in build/views) and runs the whole
-sign-off and the project's own measurements.
+sign-off, the checks of the views (`make test_views`), the project's own measurements (`make measure`),
+the limiting paths (`make paths`) and the own tests that need the routed layout. It takes about half an
+hour on eight cores.
 
 The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks, the flow from
 synthesis through detailed placement, equivalence of the placed netlist with the RTL, early sign-off of
@@ -64,14 +103,14 @@ what it needs and calls it.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off), the synthesis tool, the router,
 the simulator and the equivalence checker named in [tools/README.rst](tools/README.rst), Verilator for
-the bench, and OpenROAD for layout pictures. `FLOW_HOME` must point to the flow's platforms, which hold the
+the bench, and OpenROAD and KLayout for layout pictures. `FLOW_HOME` must point to the flow's platforms, which hold the
 ASAP7 kit. `build/` holds every result and is rebuilt from the committed files.
 
 | folder | contents |
 | --- | --- |
 | rtl/, models/ | the RTL, and simulation models of the SRAM macros and two kit clock cells |
 | model/, tb/ | the reference model and the top-level bench |
-| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check |
+| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check, measurements, views, whole frame |
 | constraints/ | one SDC for each mode |
 | flow/, scripts/, tools/ | the layout flow by stage, checks and pictures, and everything that names a tool |
 | signoff/ | the sign-off configuration and the locked limits |
