@@ -88,3 +88,9 @@ values, so the cause is not known. The other two are the rising hold of ``apb_pw
 when the timer treats the two apb_clk inputs of the APB clock multiplexer as independent on both sides,
 so they follow from the clock reaching the APB registers through two inputs of that one cell. No allowance was added
 for either. The item stands in signoff/pending as ``views_port_models``.
+
+The same deviation of the writer's late output tables, up to 0.55 ps on ``phy_data`` and 1.05 ps on
+``vid_ready`` and ``pkt_tready``, lies inside those ports' tolerance, which takes the larger of two
+estimates of the interpolation error: the measured miss of a straight line between the load points, and
+a bound from the curvature of the model's own three points. With the measured miss alone, the PHY outputs
+would fail by up to 0.33 ps too.

@@ -59,8 +59,10 @@ SPEF), the formatter's line length arithmetic (pix_clk, +125 ps) and the scan in
   the APB outputs read up to 0.44 ps less slack (apb_prdata[4] hold at SS), and two APB input holds up to
   0.009 ps more, against derived tolerances of 0.006 to 0.3 ps. Every other port agrees. The model
   writer's own table values are off by a nearly constant 0.1 to 0.4 ps, and the cause was not found
-  (runs/07-release.rst). `make test_views` fails on it, so `make signoff` ends with an error after every
-  other step has passed, and the item stands in signoff/pending as `views_port_models`.
+  (runs/07-release.rst). The same deviation, up to 1.05 ps on `vid_ready` and `pkt_tready`, lies inside
+  the tolerance of the other outputs, whose interpolation allowance is larger. `make test_views` fails on
+  it, so `make signoff` ends with an error after every other step has passed, and the item stands in
+  signoff/pending as `views_port_models`.
 - Three mutants survive that no port can show (tb/README.md).
 - The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. This
   costs the read path setup, which keeps +186.8 ps, and the write side hold, met with buffers at +25.1 ps.
