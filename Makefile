@@ -14,10 +14,19 @@ SDC := constraints/frltx_func.sdc
 MODES := constraints/frltx_func.sdc constraints/frltx_shift.sdc constraints/frltx_capture.sdc
 COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC)
 SIGNOFF := signoff/frltx.toml
+ECO := build/eco
+SIGNOFF_ECO := signoff/frltx_eco.toml
+TESTS := build/tests
+
+# Hand-off layout
+# Release 1.1 is ECO 1 on release 1.0's routed database, so the views, the own measurements and
+# the tests of the routed block read the ECO's layout. LAYOUT=build/flow gives release 1.0's.
+LAYOUT := $(ECO)
+LAYOUT_SIGNOFF := $(SIGNOFF_ECO)
 
 .PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds views measure paths signoff \
-	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
+	cts repair route fill final gds eco_rtl eco_synth eco eco_gds views measure paths signoff \
+	equivalence early check_floorplan flow_ci ci signoff_design signoff_design_eco tests_eco clean FORCE
 
 all: cts_trial
 
@@ -184,6 +193,71 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final_gds.sum
 
 gds: $(FLOW)/11_final.gds
 
+# ECO 1: kit-cell multiplexer for the register clock
+# Release 1.0's RTL and scripts stay as they are. The patch is applied to a copy of the RTL, which
+# is synthesised for the equivalence check, and the ECO stage makes the same change on release
+# 1.0's routed database.
+ECO_PATCH := eco/clock_mux.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+
+$(ECO)/rtl.sum: FORCE
+	$(call stamp,$@,$(RTL) $(ECO_PATCH) design.json)
+
+$(ECO)/design.json: $(ECO)/rtl.sum
+	@echo "eco: patching a copy of the RTL"
+	@rm -rf $(ECO)/rtl
+	@cp -r rtl $(ECO)/rtl
+	@patch -s -p1 -d $(ECO) < $(ECO_PATCH)
+	@sed 's|"rtl/|"$(ECO)/rtl/|' design.json > $@
+
+eco_rtl: $(ECO)/design.json
+
+$(ECO)/synth.sum: $(ECO)/design.json FORCE
+	$(call stamp,$@,$(ECO_RTL) $(SDC) tools/synthesis.tcl)
+
+$(ECO)/synth/frltx.v: $(ECO)/synth.sum
+	@mkdir -p $(ECO)/logs
+	@echo "eco: synthesis of the patched RTL started"
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) $(ECO)/synth $(SDC) $(ECO_RTL) > $(ECO)/logs/synthesis.log 2>&1 \
+	|| { tail -40 $(ECO)/logs/synthesis.log; echo "eco: synthesis FAILED"; exit 1; }; \
+	echo "eco: synthesis done in $$(( $$(date +%s) - start )) s"
+
+eco_synth: $(ECO)/synth/frltx.v
+
+$(ECO)/0_start.odb: $(FLOW)/11_final.odb
+	@mkdir -p $(ECO)
+	cp $< $@
+
+$(ECO)/11_final.sum: $(ECO)/0_start.odb FORCE
+	$(call stamp,$@,$< flow/eco.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
+
+$(ECO)/11_final.odb: $(ECO)/11_final.sum
+	@mkdir -p $(ECO)/logs
+	@echo "eco: ECO stage started"
+	@start=$$(date +%s); \
+	FLOW_STAGE=eco FLOW_BUILD=$(ECO) FLOW_SDC=$(SDC) \
+	$(ROUTE) $(ROUTE_STAGE) > $(ECO)/logs/eco.log 2>&1 \
+	|| { tail -40 $(ECO)/logs/eco.log; echo "eco: ECO stage FAILED, see $(ECO)/logs/eco.log"; exit 1; }; \
+	echo "eco: ECO stage done in $$(( $$(date +%s) - start )) s"
+
+$(ECO)/11_final.def $(ECO)/11_final.v: $(ECO)/11_final.odb
+
+eco: $(ECO)/11_final.odb eco_synth
+
+$(ECO)/11_final_gds.sum: $(ECO)/11_final.def FORCE
+	$(call stamp,$@,$< flow/gds.py)
+
+$(ECO)/11_final.gds: $(ECO)/11_final_gds.sum
+	@echo "eco: GDS merge started"
+	@start=$$(date +%s); \
+	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(ECO)/11_final.def -rd gds_file=$@ \
+	-rd allow_empty=fakeregfile > $(ECO)/logs/gds.log 2>&1 \
+	|| { tail -20 $(ECO)/logs/gds.log; echo "eco: GDS merge FAILED"; exit 1; }; \
+	echo "eco: GDS merge done in $$(( $$(date +%s) - start )) s"
+
+eco_gds: $(ECO)/11_final.gds
+
 # Hand-off views
 # Each corner's timing view and SPEF come from a session that reads that corner alone, and each
 # mode's constraints from a session at the slow corner, as sign-off reads them.
@@ -191,35 +265,36 @@ VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture
 
-$(VIEWS)/views.sum: $(FLOW)/11_final.odb FORCE
+$(VIEWS)/views.sum: $(LAYOUT)/11_final.odb FORCE
 	$(call stamp,$@,$< flow/view_timing.tcl flow/view_constraints.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
 
 $(VIEWS)/frltx.lef: $(VIEWS)/views.sum
-	@mkdir -p $(LOGS)
+	@mkdir -p $(LAYOUT)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	echo "views: timing model and parasitics at the $$corner corner"; \
-	FLOW_BUILD=$(FLOW) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(ROUTE_CHECK) flow/view_timing.tcl > $(LOGS)/view_timing_$$corner.log 2>&1 \
-	|| { tail -20 $(LOGS)/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
+	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(ROUTE_CHECK) flow/view_timing.tcl > $(LAYOUT)/logs/view_timing_$$corner.log 2>&1 \
+	|| { tail -20 $(LAYOUT)/logs/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
 	done
 	@for mode in $(VIEW_MODES); do \
 	echo "views: constraints of the $$mode mode"; \
-	FLOW_BUILD=$(FLOW) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(ROUTE_CHECK) flow/view_constraints.tcl > $(LOGS)/view_constraints_$$mode.log 2>&1 \
-	|| { tail -20 $(LOGS)/view_constraints_$$mode.log; echo "views: $$mode constraints FAILED"; exit 1; }; \
+	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(ROUTE_CHECK) flow/view_constraints.tcl > $(LAYOUT)/logs/view_constraints_$$mode.log 2>&1 \
+	|| { tail -20 $(LAYOUT)/logs/view_constraints_$$mode.log; echo "views: $$mode constraints FAILED"; exit 1; }; \
 	done
 	@echo "views: abstract, pin order and netlist, and checks of every view"
-	@FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) VIEWS=$(VIEWS) $(ROUTE_CHECK) flow/view_abstract.tcl > $(LOGS)/view_abstract.log 2>&1 \
-	|| { tail -20 $(LOGS)/view_abstract.log; echo "views: abstract FAILED"; exit 1; }
+	@FLOW_BUILD=$(LAYOUT) FLOW_SDC=$(SDC) VIEWS=$(VIEWS) $(ROUTE_CHECK) flow/view_abstract.tcl > $(LAYOUT)/logs/view_abstract.log 2>&1 \
+	|| { tail -20 $(LAYOUT)/logs/view_abstract.log; echo "views: abstract FAILED"; exit 1; }
 
-$(VIEWS)/frltx.gds: $(FLOW)/11_final.gds
+$(VIEWS)/frltx.gds: $(LAYOUT)/11_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 views: $(VIEWS)/frltx.lef $(VIEWS)/frltx.gds
 
 # Own measurements of the routed block
-# Insertion delay and skew, cell share and outline, and the clock controllers' gating checks, at the
-# slow and fast corners with each corner's extracted parasitics. The summary fails on a missing
-# verdict or an unparsed line as well as on a failed one.
+# Insertion delay and skew, the register clock's pulse width and APB port slack, cell share and
+# outline, and the clock controllers' gating checks, at the slow and fast corners with each
+# corner's extracted parasitics. The summary fails on a missing verdict or an unparsed line as well
+# as on a failed one.
 MEASURE := build/measure
 MEASURE_CORNERS := slow fast
 
@@ -229,14 +304,19 @@ measure: views
 	@status=0; \
 	for corner in $(MEASURE_CORNERS); do for mode in func capture; do \
 	echo "measure: clock trees, $$mode mode, $$corner corner"; \
-	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/clock_tree_figures.tcl > $(MEASURE)/clock_trees_$${mode}_$$corner.log 2>&1 || status=1; \
 	done; done; \
+	for corner in $(MEASURE_CORNERS); do for mode in func shift; do \
+	echo "measure: register clock, $$mode mode, $$corner corner"; \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/register_clock_figures.tcl > $(MEASURE)/register_clock_$${mode}_$$corner.log 2>&1 || status=1; \
+	done; done; \
 	echo "measure: cell share and outline"; \
-	CHECK_LAYOUT=$(FLOW)/11_final.def $(ROUTE_CHECK) scripts/cell_figures.tcl > $(MEASURE)/cells.log 2>&1 || status=1; \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.def $(ROUTE_CHECK) scripts/cell_figures.tcl > $(MEASURE)/cells.log 2>&1 || status=1; \
 	for corner in $(MEASURE_CORNERS); do \
 	echo "measure: clock controller gates, $$corner corner"; \
-	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_SDC=constraints/frltx_capture.sdc $(ROUTE_CHECK) scripts/occ_gating.tcl > $(MEASURE)/occ_gating_$$corner.log 2>&1 || status=1; \
 	done; \
 	tclsh scripts/measure_summary.tcl $(MEASURE) || status=1; \
@@ -252,23 +332,26 @@ paths: views
 	@for run in func:slow func:fast capture:slow shift:fast; do \
 	mode=$${run%:*}; corner=$${run#*:}; \
 	echo "paths: $$mode mode, $$corner corner"; \
-	CHECK_LAYOUT=$(FLOW)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/path_report.tcl > $(PATHS)/$${mode}_$$corner.log 2>&1 \
 	|| { tail -5 $(PATHS)/$${mode}_$$corner.log; exit 1; }; \
 	grep -E "^path_report: |slack \(" $(PATHS)/$${mode}_$$corner.log; \
 	done
 
-# Sign-off of the routed block
-# The command runs whole in its default folder, and the own measurements and their tests on bad
-# inputs follow even when it fails, so that one run gives every figure.
-signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds views
+# Sign-off of both releases
+# Release 1.0's layout and the ECO's are each signed off whole, in their own folders. The own
+# measurements and tests then run on the hand-off layout, and follow even when a step fails, so
+# that one run gives every figure.
+signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds $(ECO)/11_final.def $(ECO)/11_final.gds eco_synth views
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF_ECO) || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
 	$(MAKE) --no-print-directory tests || status=1; \
+	$(MAKE) --no-print-directory tests_eco || status=1; \
 	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
 	$(MAKE) --no-print-directory test_frame || status=1; \
 	exit $$status
@@ -302,10 +385,14 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
+# Design and bench sign-off of the patched RTL
+signoff_design_eco: eco_rtl
+	signoff run $(SIGNOFF_ECO) -j 6 --only lock,design,bench --out build/signoff/design_eco
+
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design flow_ci equivalence early check_floorplan tests
+ci: signoff_design signoff_design_eco flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)
@@ -357,20 +444,32 @@ tests: test_check_floorplan test_occ test_latency test_xcheck
 
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
-	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(FLOW) $(VIEWS) build/tests/measure
+	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
 
 # Clock controller pulses on the routed netlist
 # The routed block and its parasitics are not built in CI, so this runs with the sign-off.
 .PHONY: test_occ_sdf
 
-test_occ_sdf: $(FLOW)/11_final.def views
+test_occ_sdf: $(LAYOUT)/11_final.def views
 	@echo "tests: clock controller pulses with extracted delays"
-	ROUTER="$(ROUTE_TEST)" SIMULATOR="$(SIMULATE_TIMED)" tests/occ_sdf/run build/tests/occ_sdf $(FLOW) $(VIEWS)
+	ROUTER="$(ROUTE_TEST)" SIMULATOR="$(SIMULATE_TIMED)" tests/occ_sdf/run $(TESTS)/occ_sdf $(LAYOUT) $(VIEWS)
 
 # Checks of the hand-off views
 # They need the routed block and the sign-off report, so they run after the sign-off and not in CI.
 .PHONY: test_views
 
-test_views: $(FLOW)/11_final.def views
+test_views: $(LAYOUT)/11_final.def views
 	@echo "tests: hand-off views against the layout, flat timing and sign-off"
-	ROUTER="$(ROUTE_TEST)" PROVER="$(PROVE_NETLISTS)" tests/views/run $(FLOW) $(VIEWS) build/tests/views
+	ROUTER="$(ROUTE_TEST)" PROVER="$(PROVE_NETLISTS)" SIGNOFF_CONFIG=$(LAYOUT_SIGNOFF) \
+	SIGNOFF_REPORT=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/report.json \
+	tests/views/run $(LAYOUT) $(VIEWS) $(TESTS)/views
+
+# Tests of the ECO
+# The ECO stage must stop on a start database that is not release 1.0's.
+.PHONY: test_eco
+
+test_eco: $(ECO)/11_final.odb
+	@echo "tests: ECO stage on a wrong start database"
+	ROUTER="$(ROUTE_TEST)" tests/eco/run $(ECO) $(ECO)/tests/eco
+
+tests_eco: test_eco

@@ -82,6 +82,25 @@ foreach corner $corners {
     }
 }
 
+# Register clock
+lappend out "" "Register clock, pulse width at the APB registers and APB port slack"
+foreach corner $corners {
+    foreach {mode clock} {func apb_clk shift scan_clk} {
+        set expected {}
+        foreach name {parasitics multiplexer "clock path" "register pins" arrivals "pulse checks"} {
+            lappend expected "$name $mode $corner"
+        }
+        lappend expected "$clock pulse $mode $corner"
+        if {$mode eq "func"} {
+            foreach side {"inputs setup" "inputs hold" "outputs setup" "outputs hold"} {
+                lappend expected "APB $side $corner"
+            }
+        }
+        read_log $folder/register_clock_${mode}_$corner.log register_clock_figures \
+            [list "^$clock (path|pulse|tree) $mode $corner: "] $expected
+    }
+}
+
 # Cells and outline
 lappend out "" "Cells and outline"
 read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, }} {slvt_share aspect utilisation}
