@@ -472,4 +472,16 @@ test_eco: $(ECO)/11_final.odb
 	@echo "tests: ECO stage on a wrong start database"
 	ROUTER="$(ROUTE_TEST)" tests/eco/run $(ECO) $(ECO)/tests/eco
 
-tests_eco: test_eco
+# Four-state reset and register clock check of the patched RTL
+.PHONY: test_xcheck_eco test_scan_eco
+
+test_xcheck_eco: $(ECO)/design.json
+	@echo "tests: four-state reset and register clock check of the patched RTL"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(ECO)/tests/xcheck $(ECO)/rtl eco/asap7_mux_cells.v
+
+# Scan shift and capture through every chain of the ECO netlist
+test_scan_eco: $(ECO)/11_final.v
+	@echo "tests: scan shift and capture through every chain of the ECO netlist"
+	SIMULATOR="$(SIMULATE)" tests/scan/run $(ECO)/tests/scan $(ECO)/11_final.v
+
+tests_eco: test_eco test_xcheck_eco test_scan_eco

@@ -58,6 +58,14 @@ def is_inverter(kind):
     return re.match(r"^(INV|CKINV)", kind) is not None
 
 
+# Find the net behind a chain of buffers
+# The clock tree puts buffers between a clock port and its first gates once the block is routed.
+def unbuffered(net, drivers):
+    while net in drivers and is_buffer(drivers[net][0].kind()):
+        net = drivers[net][0].pins["A"][0]
+    return net
+
+
 # Find the scan loads behind a net
 # Walks through buffers and inverters and returns (cell or port, inversions) for each SI pin,
 # lockup latch input or scan_out port reached.
@@ -100,13 +108,15 @@ def clock_root(net, drivers):
 
 
 # Find the clock ports that feed a tree's root cell
+# A driven net is walked through even when its name ends in _clk, because the clock tree's buffer
+# nets carry the port's name (clknet_leaf_0_apb_clk).
 def clock_ports(cell, drivers, depth=4):
     ports = set()
     for pin, nets in cell.pins.items():
         if pin in OUTPUT_PINS:
             continue
         for net in nets:
-            if net.endswith("_clk"):
+            if net.endswith("_clk") and net not in drivers:
                 ports.add(net)
             elif net in drivers and depth > 0:
                 ports |= clock_ports(drivers[net][0], drivers, depth - 1)
@@ -343,7 +353,7 @@ def main():
         if arguments.closed_gate:
             low = next(cell.pins["L"][0] for cell in cells if cell.kind().startswith("TIELO"))
             gates = [cell for cell in cells if cell.kind().startswith("ICG")
-                     and cell.pins["CLK"][0] == arguments.closed_gate]
+                     and unbuffered(cell.pins["CLK"][0], drivers) == arguments.closed_gate]
             if not gates:
                 raise SystemExit(f"fault: no clock gate on {arguments.closed_gate}")
             for cell in gates:
