@@ -25,7 +25,7 @@ LAYOUT := $(ECO)
 LAYOUT_SIGNOFF := $(SIGNOFF_ECO)
 
 .PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds eco_rtl eco_synth eco eco_gds views measure paths signoff \
+	cts repair route fill final gds eco_rtl eco_synth eco eco_gds views measure paths probe_writer signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design signoff_design_eco tests_eco clean FORCE
 
 all: cts_trial
@@ -336,6 +336,28 @@ paths: views
 	CHECK_MODE=$$mode $(ROUTE_CHECK) scripts/path_report.tcl > $(PATHS)/$${mode}_$$corner.log 2>&1 \
 	|| { tail -5 $(PATHS)/$${mode}_$$corner.log; exit 1; }; \
 	grep -E "^path_report: |slack \(" $(PATHS)/$${mode}_$$corner.log; \
+	done
+
+# Model writer probe
+# Writes the slow corner's port model under the functional constraints, without derates and with
+# 1.00 and 1.10 derates, and prints each output table value against flat timing at the same load,
+# to show whether the model's deviation from flat timing follows the derate.
+PROBE := build/probe
+PROBE_PORTS := apb_prdata[4] apb_prdata[9] apb_pready phy_data[0] phy_data[35] vid_ready pkt_tready
+
+probe_writer: views
+	@mkdir -p $(PROBE)
+	@grep -v '^\s*set_driving_cell' $(SDC) > $(PROBE)/base.sdc
+	@grep -v '^\s*set_timing_derate' $(PROBE)/base.sdc > $(PROBE)/noderate.sdc
+	@sed -e '/^\s*set_timing_derate/d' -e 's/^# Derates$$/# Derates\nset_timing_derate -early 1.00\nset_timing_derate -late 1.10/' \
+	$(PROBE)/base.sdc > $(PROBE)/late110.sdc
+	@for name in base noderate late110; do \
+	echo "probe: slow model and flat timing under $$name.sdc"; \
+	PROBE_CORNER=slow PROBE_WORK=$(PROBE)/$$name PROBE_NETLIST=$(LAYOUT)/11_final.v \
+	PROBE_SPEF=$(VIEWS)/frltx_slow.spef PROBE_SDC=$(PROBE)/$$name.sdc PROBE_PORTS='$(PROBE_PORTS)' \
+	$(ROUTE_CHECK) scripts/view_probe_writer_derate.tcl > $(PROBE)/$$name.log 2>&1 \
+	|| { tail -5 $(PROBE)/$$name.log; exit 1; }; \
+	grep -E "^view_probe_writer_derate: (largest|apb_prdata\[4\] )" $(PROBE)/$$name.log; \
 	done
 
 # Sign-off of both releases

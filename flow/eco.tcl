@@ -1,18 +1,4 @@
-# ECO 1: kit-cell multiplexer for the register clock
-#
-# Starts from release 1.0's routed database (copied to $build/0_start.odb) and changes only what the
-# RTL patch in eco/ changes. The release's synthesised register clock multiplexer is one OA222 gate
-# that takes apb_clk from two leaves of the apb_clk tree and the inverted test_mode from an inverter
-# that also drives data logic. It is replaced by the patch's two cells, INVx1 and AO22x1, which
-# together take the OA222's sites, so no other cell moves:
-#
-#   removed  the OA222 gate, and the apb_clk leaf buffer that drove only its second clock pin
-#   added    u_apb_clk_mux.u_select_n (INVx1) and u_apb_clk_mux.u_mux (AO22x1), and fill in the
-#            leaf buffer's sites
-#   kept     the shared test_mode inverter, which still drives data logic
-#
-# Only the nets whose pins change are unrouted and routed again. The stage writes the final
-# database, DEF and netlist of the ECO, as the final stage does for the release.
+# ECO 1 on release 1.0
 
 set previous 0_start
 source flow/open_scenes.tcl
@@ -26,8 +12,10 @@ set block [ord::get_db_block]
 global_route -start_incremental
 
 # Expected start structure
-# The names are those of release 1.0's database. Each is checked, so that the script stops on any
-# other database instead of patching the wrong cells.
+# Release 1.0's register clock multiplexer is one OA222 that takes apb_clk from two leaf buffers
+# and the inverted test_mode from an inverter shared with data logic. The names are those of that
+# database, and each is checked, so that the script stops on any other database instead of
+# patching the wrong cells.
 set old_mux_name _19506_
 set old_mux_master OA222x2_ASAP7_75t_SL
 set old_leaf_name clkbuf_leaf_1_apb_clk

@@ -20,12 +20,12 @@ except = ["_19506_", "clkbuf_leaf_1_apb_clk"]
 reason = "_19506_ is the OA222 that the patch replaces, and clkbuf_leaf_1_apb_clk drove only its second apb_clk pin"
 
 # ECO targets
-# Two cells of the patch and two fill cells in the leaf buffer's sites are added, the gate and the
-# leaf buffer removed, and only the seven nets whose pins change are routed again.
+# The patch's two cells are added (the fill in the leaf buffer's sites is not counted), the gate
+# and the leaf buffer removed, and only the seven nets whose pins change are routed again.
 [[goal]]
 figure = "cells_added"
-min = 4
-max = 4
+min = 2
+max = 2
 
 [[goal]]
 figure = "cells_removed"
