@@ -365,6 +365,7 @@ probe_writer: views
 # measurements and tests then run on the hand-off layout, and follow even when a step fails, so
 # that one run gives every figure.
 signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds $(ECO)/11_final.def $(ECO)/11_final.gds eco_synth views
+	@sha256sum $(FLOW)/11_final.def $(ECO)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
 	signoff run $(SIGNOFF_ECO) || status=1; \
@@ -414,7 +415,7 @@ signoff_design_eco: eco_rtl
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design signoff_design_eco flow_ci equivalence early check_floorplan tests
+ci: signoff_design signoff_design_eco flow_ci equivalence early check_floorplan tests test_xcheck_eco
 
 clean:
 	rm -rf $(FLOW)

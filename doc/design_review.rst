@@ -212,3 +212,29 @@ Changes after the first placement
      - minor
      - The regions are split from the measured logic areas of each domain: pix 21%, band 53%, frl 25%.
      - floorplan script and check
+
+Changes after release 1.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The register clock multiplexer was a behavioural select, which synthesis merged with a
+       ``test_mode`` inverter shared with data logic into one OA222. The tree builder then fed apb_clk
+       to it from two leaves, so in functional operation the register clock was the AND of two copies
+       of apb_clk, its high phase narrowed by their skew (39.3 ps at SS), and the timer saw two clock
+       paths into every APB register.
+     - serious
+     - ECO 1 (release 1.1): the multiplexer is an INVx1 for the select and an AO22x1 as the tree root,
+       instantiated so that synthesis keeps them, with each clock on one pin. The ECO stage puts them in
+       the OA222's sites on release 1.0's routed database and reroutes the seven nets whose pins change.
+     - four-state check of the register clock in both ``test_mode`` values (tests/xcheck), scan through
+       every chain of the ECO netlist (tests/scan), register clock figures in ``make measure``, and the
+       ECO's sign-off with release 1.0's layout frozen

@@ -14,3 +14,18 @@ frltx,setup_slack_ns,0.099105
 frltx,synth_cells,18020
 frltx,timed_endpoints,29793
 frltx,wire_length_um,159688
+frltx_eco,bench_cycles,18734
+frltx_eco,bench_link_chars_per_kcycle,2666
+frltx_eco,cell_area_um2,3097.39
+frltx_eco,core_area_um2,11281.5
+frltx_eco,die_area_um2,12170.8
+frltx_eco,excepted_endpoints,4326
+frltx_eco,exceptions,55
+frltx_eco,hold_slack_ns,0.010277
+frltx_eco,max_delays_ns,26.367
+frltx_eco,period_ns,1
+frltx_eco,power_mw,82.3449
+frltx_eco,setup_slack_ns,0.099106
+frltx_eco,synth_cells,17911
+frltx_eco,timed_endpoints,29793
+frltx_eco,wire_length_um,159686
