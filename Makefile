@@ -467,7 +467,7 @@ tests: test_check_floorplan test_occ test_latency test_xcheck
 
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
-	ROUTER="$(ROUTE_CHECK)" tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
+	ROUTER="$(ROUTE_CHECK)" MEASURE_FOLDER=$(MEASURE) tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
 
 # Clock controller pulses on the routed netlist
 # The routed block and its parasitics are not built in CI, so this runs with the sign-off.
