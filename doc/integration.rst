@@ -3,8 +3,9 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. Every figure below is from the layout of release 1.0, run 7 of the run records,
-which is identical to run 6's, unless a row names another source.
+interface description. The views and every figure below are those of release 1.1, run 9 of the run
+records, unless a row names another source. Release 1.1 is release 1.0's layout with ECO 1, which
+builds the register clock multiplexer from kit cells and changes nothing else at the block's edge.
 
 Views
 -----
@@ -101,18 +102,20 @@ Clocks
      - 183.0 / 112.2 ps
    * - apb_clk
      - 5.000 ns
-     - about 123 ps
-     - about 78 ps
-     - 122.6 / 78.4 ps
+     - 132.6 to 134.0 ps
+     - 81.9 to 83.9 ps
+     - 123.2 / 77.2 ps
    * - scan_clk
      - 10.000 ns
      - test only
      - test only
-     - 198.6 / 117.4 ps in shift
+     - 195.9 / 116.0 ps in shift
 
 The insertion delays of frl_clk and pix_clk are the same in func and capture mode, because both reach the
 registers through the clock controller's PLL gate. They are measured by ``make measure`` with each
-corner's extracted wires, and include the clock controller at each fast clock pin. The macros' clock pins
+corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
+143 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
+phase of at least 2,494.7 ps at SS. The macros' clock pins
 are the latest sinks: frl_clk reaches them 39.7 ps and pix_clk 26.0 ps after the flops' mean at SS. Skew
 is 52.4 ps (frl_clk) and 38.2 ps (pix_clk) at SS, and 31.1 and 24.3 ps at FF. The mean arrivals are
 sign-off's. Balance the PHY's tree to frl_clk's and the display pipe's tree to pix_clk's mean arrival.
@@ -152,9 +155,9 @@ data port has a buffer beside its pin and is registered inside the block. Minimu
 The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
 arc in the models, because their bound ignores clock latency and an arc against the clock pin would
 subtract it. Apply the bound of the table at the top. Checked against flat timing of the routed block,
-every port's arcs agree within the check's tolerance except at 13 APB sides. There the APB outputs read
-up to 0.44 ps less slack than flat timing, and two APB input holds up to 0.009 ps more, against a
-tolerance of 0.006 ps (run 7).
+every port's arcs agree within the check's tolerance except at 10 APB output sides, which read up to
+0.44 ps less slack than flat timing (apb_prdata[4] hold at SS, 0.06 ps beyond its tolerance). The model
+is pessimistic there, so a top that times the block from its models is safe on those sides (run 9).
 
 Reset behaviour
 ---------------
@@ -168,6 +171,10 @@ is high, the reset pins reach the registers directly, so that the tester control
 
 Test
 ----
+
+``test_mode`` selects the register clock: apb_clk while it is low, scan_clk while it is high. Change it
+only while both clocks are parked low, at the entry to and the exit from test, because a change while
+either clock runs can cut a pulse of the register clock.
 
 The block has 16 scan chains of 241 or 242 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The chains
 invert where the scan flops do, and two lockup latches join chain 8 across the clock trees. The order of

@@ -3,15 +3,16 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 7. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 9. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of runs 6 and 7, which are identical. It shows
-the register files, the pins by interface and the registers coloured by clock, without the supply
-mesh and the signal wires. signoff.csv is written by the sign-off command's ``--record``.
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 1.1 (runs 8
+and 9, which are identical). It shows the register files, the pins by interface and the registers
+coloured by clock, without the supply mesh and the signal wires. signoff.csv is written by the sign-off command's ``--record``.
 
 The RTL is frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
-from a sign-off report, a review or a failing test.
+from a sign-off report, a review or a failing test, and is made as an ECO on the released layout: ECO 1
+(runs 8 and 9) patches the register clock multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,23 @@ from a sign-off report, a review or a failing test.
      - 0
      - 24,804 cells, 3,098 um2, 52.4%
      - `Release 1.0 <07-release.rst>`_
+   * - 8
+     - 9af3af8, ECO 1 on run 7's database
+     - ECO stage, GDS, whole sign-off of the ECO with release 1.0 frozen, SIGNOFF PASS with --record
+     - +99.1, worst of all clocks
+     - 0
+     - +10.3 (shift, FF)
+     - 0
+     - 0
+     - 24,804 cells, 3,097 um2, 52.4%
+     - `ECO 1 <08-eco-1.rst>`_
+   * - 9
+     - 9af3af8, fresh clone, release 1.1
+     - synthesis to GDS (release 1.0), ECO, sign-off of both, own scripts, SIGNOFF PASS with the release bars
+     - +99.1, worst of all clocks
+     - 0
+     - +10.3 (shift, FF)
+     - 0
+     - 0
+     - 24,804 cells, 3,097 um2, 52.4%
+     - `Release 1.1 <09-release-1.1.rst>`_
