@@ -162,7 +162,7 @@ Not checked
 -----------
 
 The four-state and scan tests use zero-delay cell models, so a glitch on a change of select is not
-simulated. The scan test has no planted fault of its own on the new multiplexer; a one-off run with
-the AO22's B2 pin on the inverted select failed as it should, and the four-state check carries that
-fault. The release 1.0 column of the table above was first measured on that layout with the same script in
+simulated. The scan test's planted fault on the new multiplexer (the AO22's B2 pin on the inverted
+select, caught as no scan_clk pulse at the register tree) was added after run 9, and ran on run 8's
+netlist only. The release 1.0 column of the table above was first measured on that layout with the same script in
 a work folder; run 9 repeats it by ``make measure LAYOUT=build/flow`` with the same figures.

@@ -120,7 +120,8 @@ Own scripts
      - pass: the ECO stage stops on its own result; the four-state check of the patched RTL, with the
        register clock known and following the selected clock in both ``test_mode`` values and two
        planted select faults caught; scan shift and capture through all 16 chains of the ECO netlist
-       with three planted faults caught
+       with three planted faults caught (a fourth, on the multiplexer's B2 pin, was added after this
+       run and caught on run 8's netlist)
    * - clock controller pulses with extracted delays
      - pass on the ECO netlist
    * - floorplan check, latency, four-state reset, occ, whole frame

@@ -115,8 +115,8 @@ utilisation, the register clock's pulse width and the clock controller's gates a
 project's own scripts.
 
 Open: the port-model residual of the view checks (signoff/pending, `views_port_models`) and the listed
-weaknesses above. The commits after 9af3af8 change the documents, the tools' notes and the
-measurement test's bad-input cases, not the design, the flow or the sign-off configurations.
+weaknesses above. The commits after 9af3af8 change the documents, the tools' notes and the bad-input
+cases of the measurement and scan tests, not the design, the flow or the sign-off configurations.
 
 To rebuild release 1.1, run `make signoff` in a clone of 9af3af8 with the tools on PATH. It rebuilds
 release 1.0 from synthesis in build/flow, then the ECO in build/eco, signs off both
