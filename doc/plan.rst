@@ -518,8 +518,80 @@ func and capture, the OCC included, to balance the block with the PHY and displa
 is about 50 ps in the OCC, 120 ps in the trunk and 150 ps at the leaves, with functional clock gates only
 at the leaf level. The OCC cells and clock buffers are SLVT and clock nets route on M5 to M7. Skew within
 frl_clk and within pix_clk is at most 80 ps, macros included. The macros' clock pins hang on the register
-tree, not on a tree of their own, and may be scheduled up to 40 ps early within the skew limit, because
-every macro input needs 50 ps of hold. HB delay cells are allowed for hold repair.
+tree behind their clock gates, not on a tree of their own, and may be scheduled up to 40 ps early within
+the skew limit, because every macro input needs 50 ps of hold. HB delay cells are allowed for hold
+repair.
+
+Macro clock gating
+~~~~~~~~~~~~~~~~~~
+
+Each macro draws 1.345 pJ on every rising edge of either clock pin, whether or not the port is used. In
+release 1.1 every ``rclk`` toggled at 1 GHz and every ``wclk`` at 594 MHz, which gave 42.9 mW of the
+82.3 mW that sign-off's power check reported for the workload test, against 8.1 mW for all registers,
+clock buffers and logic together. The RTL freeze of release 1.1 is lifted for this change alone, on
+the grounds of that report. From release 2.0 each of the 20 macro clock pins has its own clock gate
+(``clock_gate``, an ``ICGx2`` of the kit) inside the macro's wrapper, and passes an edge only in a cycle
+that accesses the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable, registered in the cycle before the edge
+     - accesses in the workload
+   * - line buffer macro *i*, ``u_wclk_gate``
+     - pix_clk
+     - ``wr_enable_q`` and ``wr_bank_q`` = *i* / 4, the word register's write
+     - one edge for each 256-bit word, on the four macros of its bank
+   * - line buffer macro *i*, ``u_rclk_gate``
+     - frl_clk
+     - ``rd_en`` and column 0 or column 1 in macro *i*
+     - two of the eight macros on each active cycle with words to read
+   * - packet buffer macro *i*, ``u_wclk_gate``
+     - pix_clk
+     - an accepted beat whose address bit 0 is *i*
+     - one edge for each 64-bit beat
+   * - packet buffer macro *i*, ``u_rclk_gate``
+     - frl_clk
+     - ``read_enable``, a committed packet to read
+     - both macros on each active cycle with packet data
+
+The gate's enable is the same signal as the macro's own ``wen_in`` or ``ren_in``, which stays connected.
+The gate's latch is transparent while the clock is low and holds the enable through the high phase, so
+the macro receives an edge exactly when the enable is high at that edge, which is the edge on which an
+ungated macro would have written or read. The read register inside the macro holds its data while no
+edge comes, as it did with the enable low, so the block's ports behave cycle for cycle as in release 1.1.
+Every enable is decoded from registers of the gate's own clock, so an enable reaches its gate within a
+cycle and never crosses a domain. A reset or a flush clears these registers synchronously, so the
+gate closes one edge after the reset or the flush starts, and no write or read is lost or added.
+
+The test enable of every macro gate is tied low. No scan flop sits behind these gates, so shift needs no
+open gate, and in shift and in slow and at-speed capture each macro is clocked exactly when the state
+loaded into the chains writes or reads it. This keeps the macros quiet while shifting and tests each
+enable at speed in capture, through the read data that the column registers capture.
+
+The tree builder treats a gate as a leaf, in the place of the leaf buffer of release 1.1. The gates are
+taken off their clock nets while the register trees are built. Each gate then stands beside its
+macro's clock pin and is fed from the net into the nearest leaf buffer. Where the estimate puts a macro
+pin more than 10 ps after the mean of its domain's flops, the gate moves up the tree one level at a
+time, at most three levels, and a gate that would reach the root net goes on a buffer of its own
+beside the root instead, so that the wire into the macro band does not load the clock controller's
+output. Register banks are not gated: the largest bank with an enable, the line buffer's word register
+(256 flops), drew 0.22 mW in release 1.1's workload, and no bank's clock share would repay a gate's own
+load and its test.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells stand over the logic of each clock domain for later metal-only changes. A group
+holds two inverters, two NAND2, two NOR2, an AO22, an AOI22, a flip-flop and a buffer, which cover a
+wrong polarity, a missed term in an enable, a wider term, a multiplexer (an AO22 with an inverter, since
+the kit has no multiplexer cell), a missed or retimed stage and a repeater or hold fix. Every input is
+tied low through the group's own tie cell and every output is left open. The flip-flop hangs on its
+domain's clock tree, so that a change needs no clock wiring. The placement stage cuts the placed
+registers of each domain into a grid of tiles (two by three for frl_clk and pix_clk, one for apb_clk),
+and puts a group at the mean place of the registers of each tile that holds at least 40 of them.
 
 Floorplan
 ---------
@@ -536,6 +608,10 @@ counted at its scan flop's size. With 117 um2 of taps, the core is (2,632 x 1.15
 11,269 um2, which rounds to 311 rows of 2,488 sites, 134.35 x 83.97 um at 1.600 to 1. The allowance of
 15% is taken from the first full placement, where repair at placement added 4.8% of cell area, the tree
 1.4% and hold repair at both corners 4.4%. The routed block reaches 52.4%.
+
+From release 2.0 the block keeps release 1.1's slot in the SoC: the outline, the band's place and every
+pin with its order are fixed at release 1.1's values, and the utilisation follows from the netlist. The
+floorplan stage still derives the core from the netlist and reports it beside the slot's.
 
 .. list-table::
    :header-rows: 1

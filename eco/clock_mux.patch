@@ -1,29 +1,0 @@
---- a/rtl/clock_mux.sv
-+++ b/rtl/clock_mux.sv
-@@ -7,7 +7,24 @@
-   output logic clk_out
- );
- 
--  // The select is static during a pattern, so a plain select is glitch free
--  assign clk_out = select ? clk1 : clk0;
-+  logic select_n;
-+
-+  // Invert the select
-+  // The inverter is instantiated so that synthesis cannot share it with data logic.
-+  INVx1_ASAP7_75t_R u_select_n (
-+    .A (select),
-+    .Y (select_n)
-+  );
-+
-+  // Select the clock, root of the tree
-+  // Each clock enters one pin, so the timer sees a single path from it. The select is static while
-+  // either clock runs, so one AND term stays open and the other shut and the output has no glitch.
-+  AO22x1_ASAP7_75t_SL u_mux (
-+    .A1 (clk0),
-+    .A2 (select_n),
-+    .B1 (clk1),
-+    .B2 (select),
-+    .Y  (clk_out)
-+  );
- 
- endmodule
