@@ -6,20 +6,32 @@ source flow/checks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Take the macros off their clock nets
-# Left on, the tree builder gives them a tree of their own, clocked apart from the flops.
-set macro_sinks {}
+# Take the macro clock gates off their clock nets
+# Each macro clock pin is driven by its own clock gate. Left on, the gates would get a tree of
+# their own, clocked apart from the flops, so their clock pins come off the nets and are hung on
+# the register tree once it is built.
+set gate_sinks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend macro_sinks $iterm [$net getName]
-        $iterm disconnect
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match $macro_clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+            error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        set clock_pin [$gate findITerm CLK]
+        set clock_net [$clock_pin getNet]
+        if {$clock_net eq "NULL"} {
+            error "clock tree: clock gate [$gate getName] has no clock"
+        }
+        lappend gate_sinks $clock_pin [$clock_net getName] $iterm
+        $clock_pin disconnect
     }
 }
-puts "clock tree: took [expr {[llength $macro_sinks] / 2}] macro clock pins off their nets"
+puts "clock tree: took [expr {[llength $gate_sinks] / 3}] macro clock gates off their clock nets"
 
 # Build the register trees
 # Each tree starts behind the clock controller's OR gate, whose two-cell path stays as it is.
@@ -72,12 +84,11 @@ proc input_net {inst} {
     }
 }
 
-# Hang each macro clock pin on the register tree
-# A new buffer beside the pin takes the net into the nearest leaf buffer, so the macro is a leaf of
-# the register tree.
-set db [ord::get_db]
+# Hang each macro clock gate on the register tree
+# The gate moves beside its macro's clock pin and takes the net into the nearest leaf buffer, so
+# the macro is a leaf of the register tree with the gate in the place of a leaf buffer.
 set count 0
-foreach {iterm root_name} $macro_sinks {
+foreach {clock_pin root_name iterm} $gate_sinks {
     set root [$block findNet $root_name]
     foreach {found x y} [$iterm getAvgXY] break
     set best ""
@@ -97,22 +108,16 @@ foreach {iterm root_name} $macro_sinks {
         error "clock tree: no leaf buffer below $root_name"
     }
     set feed [input_net $best]
-    incr count
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$count]
-    set leaf [odb::dbNet_create $block clknet_macro_$count]
-    $leaf setSigType CLOCK
-    foreach term [$buffer getITerms] {
-        if {[$term isInputSignal]} {
-            $term connect $feed
-        } elseif {[$term isOutputSignal]} {
-            $term connect $leaf
-        }
+    set gate [$clock_pin getInst]
+    $clock_pin connect $feed
+    if {[[$gate getMaster] getName] ne $macro_clock_gate} {
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
     }
-    $iterm connect $leaf
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s/%s on %s from %s, whose leaf buffer stands %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$leaf getName] [$feed getName] [expr {$best_distance / 1000.0}]]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    incr count
+    puts [format "clock tree: %s/%s behind %s on %s, whose leaf buffer stands %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$gate getName] [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
 
@@ -135,6 +140,101 @@ estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 check_supplies "clock tree"
+
+# Balance the macro clock pins against the flops
+# A gate hung on a leaf's input net can still reach its macro late, for the gate's own delay and the
+# wire from that net to the macro's edge. Each gate whose macro pin arrives more than the allowed
+# lateness after the mean of its domain's flops moves up one level of the tree, to the net into
+# the buffer that drives its present net, until it is in time or at the root. Earlier is allowed,
+# since every macro input needs hold.
+proc flop_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[string match u_occ_* $name] || [string match ICG* [get_property $cell ref_name]]} continue
+        if {[[[[ord::get_db_block] findInst $name] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+# Give a domain's gates a branch of their own at the root
+# A gate that would reach the root net goes on one buffer beside the root, so that the long wire
+# into the macro band does not load the clock controller's output.
+proc macro_branch {clock root} {
+    set block [ord::get_db_block]
+    set name clknet_macro_$clock
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_branch_buffer] clkbuf_macro_$clock]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $root
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    foreach {placed x y} [[$root getFirstOutput] getAvgXY] break
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock tree: $name, a branch for the $clock macro gates off [$root getName]"
+    return $net
+}
+
+set raised 0
+for {set round 0} {$round < $macro_clock_levels} {incr round} {
+    estimate_parasitics -placement
+    set means [dict create frl_clk [flop_mean frl_clk] pix_clk [flop_mean pix_clk]]
+    set moved 0
+    foreach {clock_pin root_name iterm} $gate_sinks {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set clocks [lmap found [get_property $pin clocks] {get_property $found name}]
+        set clock [lindex [lsearch -all -inline -regexp $clocks {^(frl|pix)_clk$}] 0]
+        set late [expr {[get_property $pin arrival_max_rise] - [dict get $means $clock]}]
+        if {$late <= $macro_clock_late_limit} continue
+        set feed [$clock_pin getNet]
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+            puts [format "clock tree: %s is %.1f ps late and already at its root" [get_full_name $pin] $late]
+            continue
+        }
+        if {[string match clknet_macro_* [$feed getName]]} {
+            puts [format "clock tree: %s is %.1f ps late on its domain's macro branch" [get_full_name $pin] $late]
+            continue
+        }
+        set parent [input_net [$driver getInst]]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver eq "NULL" || [[[$parent_driver getInst] getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+            set parent [macro_branch $clock $parent]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr moved
+        incr raised
+        puts [format "clock tree: %s was %.1f ps after the %s flops' mean, its gate moves from %s up to %s" \
+            [get_full_name $pin] $late $clock [$feed getName] [$parent getName]]
+    }
+    if {!$moved} break
+}
+estimate_parasitics -placement
+foreach {clock_pin root_name iterm} $gate_sinks {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set clocks [lmap found [get_property $pin clocks] {get_property $found name}]
+    set clock [lindex [lsearch -all -inline -regexp $clocks {^(frl|pix)_clk$}] 0]
+    puts [format "clock tree: %s arrives %+.1f ps against the %s flops' mean, gate on %s" [get_full_name $pin] \
+        [expr {[get_property $pin arrival_max_rise] - [flop_mean $clock]}] $clock [[$clock_pin getNet] getName]]
+}
+puts "clock tree: $raised gate moves up the tree"
+global_connect
+detailed_placement
 
 # Report the trees
 estimate_parasitics -placement

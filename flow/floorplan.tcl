@@ -55,6 +55,12 @@ set core_sites [expr {int(round($aspect_ratio * $core_rows * $row_height / $site
 puts [format "floorplan: (%.1f x %.2f + %.1f taps + %.1f) / %.2f = %.0f um2" \
     $cell_area [expr {1 + $buffer_allowance}] $tap_estimate $macro_area $target_utilisation $core_area]
 
+# Keep the slot
+# The derived core is reported, and the slot's is built.
+puts "floorplan: this netlist gives $core_rows rows of $core_sites sites, the slot keeps $slot_core_rows rows of $slot_core_sites sites"
+set core_rows $slot_core_rows
+set core_sites $slot_core_sites
+
 # Make the core and rows
 initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
@@ -119,6 +125,8 @@ set west_area [dict get $domain_area pix_clk]
 set east_area [expr {[dict get $domain_area frl_clk] + [dict get $domain_area apb_clk]}]
 set west_width [expr {($core_width - $band_width) * $west_area / ($west_area + $east_area)}]
 set band_left [expr {$core_left + round($west_width / $site_width) * $site_width}]
+puts [format "floorplan: this netlist puts the band's west edge at %.3f um, the slot keeps %.3f um" $band_left $slot_band_left]
+set band_left $slot_band_left
 set band_right [expr {$band_left + $band_width}]
 set side_density [expr {(1 + $buffer_allowance) * ($west_area + $east_area) / (($core_width - $band_width) * $core_height)}]
 set gap [expr {$core_height - 2 * $macro_height - 2 * $macro_halo}]

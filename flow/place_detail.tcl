@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# Spare cells
+source flow/spares.tcl
+
 # Legalise
 detailed_placement
 optimize_mirroring

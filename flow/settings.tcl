@@ -39,6 +39,14 @@ set channel_blockage_soft 1
 set north_row_order {packet_buffer.0 line_buffer.0 line_buffer.1 line_buffer.2 line_buffer.3}
 set south_row_order {packet_buffer.1 line_buffer.4 line_buffer.5 line_buffer.6 line_buffer.7}
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# Slot
+# From release 2.0 the block keeps release 1.1's outline, band and pins, so the core's rows and
+# sites and the band's west edge are fixed at release 1.1's values, which its floorplan derived
+# from its netlist. The floorplan still derives them from this netlist and reports both.
+set slot_core_rows 311
+set slot_core_sites 2488
+set slot_band_left 30.780
 set tap_distance 25
 
 # Keep M5 vias clear of the register files' rails
@@ -79,6 +87,30 @@ set scan_balance 0.02
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# Spare cells
+# Each group holds what the usual metal-only fixes take: inverters for a wrong polarity, NAND and
+# NOR gates for a missed term in an enable or a qualifier, AND-OR and AND-OR-invert gates for a
+# wider term, one of which with an inverter makes a multiplexer (the kit has no multiplexer cell),
+# a flip-flop for a missed stage or a retimed signal, and a buffer for a long wire or a hold fix.
+# Groups stand over the logic of each clock domain on a grid of tiles (columns, rows); apb_clk's
+# registers are few and close together and take one group.
+set spare_group {
+    inv_0 INVx2_ASAP7_75t_R
+    inv_1 INVx2_ASAP7_75t_R
+    nand_0 NAND2x1_ASAP7_75t_R
+    nand_1 NAND2x1_ASAP7_75t_R
+    nor_0 NOR2x1_ASAP7_75t_R
+    nor_1 NOR2x1_ASAP7_75t_R
+    ao_0 AO22x1_ASAP7_75t_R
+    aoi_0 AOI22x1_ASAP7_75t_R
+    flop_0 DFFHQNx1_ASAP7_75t_R
+    buf_0 BUFx2_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_grids {pix_clk 2 3 frl_clk 2 3 apb_clk 1 1}
+set spare_register_floor 40
+
 # Placement
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set held_port_buffers {scan_clk test_capture_frl test_capture_pix}
@@ -96,10 +128,19 @@ set clock_wire_layer M5
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
 # Clock tree
-# Each macro clock pin gets a buffer of its own beside it, fed from the net into the nearest leaf
-# buffer, so it is clocked at the flops' level or a little ahead of them.
+# Each macro clock pin has its own clock gate, which stands beside the pin and is fed from the net
+# into the nearest leaf buffer, so the macro is clocked at the flops' level or a little ahead.
 set macro_clock_pins {wclk rclk}
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_gate_pattern ICGx*_ASAP7_75t_*
+set macro_clock_gate ICGx5_ASAP7_75t_SL
+
+# Macro clock lateness
+# A macro clock pin may arrive up to this many ps after the mean of its domain's flops at the
+# tree stage's estimate, and a gate moves up at most this many levels to reach it. Release 1.1's
+# macro pins came 26 to 40 ps late at the slow corner after routing.
+set macro_clock_late_limit 10
+set macro_clock_levels 3
+set macro_branch_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_ndr {width *2 spacing *2}
 
 # Timing repair
