@@ -14,19 +14,15 @@ SDC := constraints/frltx_func.sdc
 MODES := constraints/frltx_func.sdc constraints/frltx_shift.sdc constraints/frltx_capture.sdc
 COMMON := flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC)
 SIGNOFF := signoff/frltx.toml
-ECO := build/eco
-SIGNOFF_ECO := signoff/frltx_eco.toml
 TESTS := build/tests
 
 # Hand-off layout
-# Release 1.1 is ECO 1 on release 1.0's routed database, so the views, the own measurements and
-# the tests of the routed block read the ECO's layout. LAYOUT=build/flow gives release 1.0's.
-LAYOUT := $(ECO)
-LAYOUT_SIGNOFF := $(SIGNOFF_ECO)
+LAYOUT := $(FLOW)
+LAYOUT_SIGNOFF := $(SIGNOFF)
 
-.PHONY: all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds eco_rtl eco_synth eco eco_gds views measure paths probe_writer signoff \
-	equivalence early check_floorplan flow_ci ci signoff_design signoff_design_eco tests_eco clean FORCE
+.PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+	cts repair route fill final gds views measure paths probe_writer signoff \
+	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
 
@@ -193,70 +189,27 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final_gds.sum
 
 gds: $(FLOW)/11_final.gds
 
-# ECO 1: kit-cell multiplexer for the register clock
-# Release 1.0's RTL and scripts stay as they are. The patch is applied to a copy of the RTL, which
-# is synthesised for the equivalence check, and the ECO stage makes the same change on release
-# 1.0's routed database.
-ECO_PATCH := eco/clock_mux.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+# Release 1.1's layout, rebuilt from its own commit
+# Release 2.0 keeps release 1.1's outline, pins and pin order, and its sign-off compares the two
+# layouts. The release commit is unpacked into its own folder and built there with the same thread
+# count as its release run, which must give its published DEF digest.
+RELEASE_11 := 9af3af8a19be45e1ceb673b271cbcb408d895587
+RELEASE_11_DIGEST := ad481ad8749a9eb87d5b19bdaea4302d951e544bf88d82c532a05c4ce5339b2f
+R11 := build/release11
 
-$(ECO)/rtl.sum: FORCE
-	$(call stamp,$@,$(RTL) $(ECO_PATCH) design.json)
+$(R11)/11_final.def:
+	@echo "release 1.1: building the layout of $(RELEASE_11)"
+	@rm -rf $(R11)/src $(R11)/build
+	@mkdir -p $(R11)/src $(R11)/build
+	git archive $(RELEASE_11) | tar -x -C $(R11)/src
+	@ln -s ../build $(R11)/src/build
+	$(MAKE) --no-print-directory -C $(R11)/src eco CORES=$(CORES)
+	@echo "$(RELEASE_11_DIGEST)  $(R11)/build/eco/11_final.def" | sha256sum -c --quiet \
+	|| { echo "release 1.1: the rebuilt DEF differs from the release's digest"; exit 1; }
+	cp $(R11)/build/eco/11_final.def $@
+	@echo "release 1.1: layout rebuilt to its digest"
 
-$(ECO)/design.json: $(ECO)/rtl.sum
-	@echo "eco: patching a copy of the RTL"
-	@rm -rf $(ECO)/rtl
-	@cp -r rtl $(ECO)/rtl
-	@patch -s -p1 -d $(ECO) < $(ECO_PATCH)
-	@sed 's|"rtl/|"$(ECO)/rtl/|' design.json > $@
-
-eco_rtl: $(ECO)/design.json
-
-$(ECO)/synth.sum: $(ECO)/design.json FORCE
-	$(call stamp,$@,$(ECO_RTL) $(SDC) tools/synthesis.tcl)
-
-$(ECO)/synth/frltx.v: $(ECO)/synth.sum
-	@mkdir -p $(ECO)/logs
-	@echo "eco: synthesis of the patched RTL started"
-	@start=$$(date +%s); \
-	$(SYNTHESIZE) $(ECO)/synth $(SDC) $(ECO_RTL) > $(ECO)/logs/synthesis.log 2>&1 \
-	|| { tail -40 $(ECO)/logs/synthesis.log; echo "eco: synthesis FAILED"; exit 1; }; \
-	echo "eco: synthesis done in $$(( $$(date +%s) - start )) s"
-
-eco_synth: $(ECO)/synth/frltx.v
-
-$(ECO)/0_start.odb: $(FLOW)/11_final.odb
-	@mkdir -p $(ECO)
-	cp $< $@
-
-$(ECO)/11_final.sum: $(ECO)/0_start.odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
-
-$(ECO)/11_final.odb: $(ECO)/11_final.sum
-	@mkdir -p $(ECO)/logs
-	@echo "eco: ECO stage started"
-	@start=$$(date +%s); \
-	FLOW_STAGE=eco FLOW_BUILD=$(ECO) FLOW_SDC=$(SDC) \
-	$(ROUTE) $(ROUTE_STAGE) > $(ECO)/logs/eco.log 2>&1 \
-	|| { tail -40 $(ECO)/logs/eco.log; echo "eco: ECO stage FAILED, see $(ECO)/logs/eco.log"; exit 1; }; \
-	echo "eco: ECO stage done in $$(( $$(date +%s) - start )) s"
-
-$(ECO)/11_final.def $(ECO)/11_final.v: $(ECO)/11_final.odb
-
-eco: $(ECO)/11_final.odb eco_synth
-
-$(ECO)/11_final_gds.sum: $(ECO)/11_final.def FORCE
-	$(call stamp,$@,$< flow/gds.py)
-
-$(ECO)/11_final.gds: $(ECO)/11_final_gds.sum
-	@echo "eco: GDS merge started"
-	@start=$$(date +%s); \
-	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(ECO)/11_final.def -rd gds_file=$@ \
-	-rd allow_empty=fakeregfile > $(ECO)/logs/gds.log 2>&1 \
-	|| { tail -20 $(ECO)/logs/gds.log; echo "eco: GDS merge FAILED"; exit 1; }; \
-	echo "eco: GDS merge done in $$(( $$(date +%s) - start )) s"
-
-eco_gds: $(ECO)/11_final.gds
+release11: $(R11)/11_final.def
 
 # Hand-off views
 # Each corner's timing view and SPEF come from a session that reads that corner alone, and each
@@ -319,6 +272,11 @@ measure: views
 	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
 	CHECK_SDC=constraints/frltx_capture.sdc $(ROUTE_CHECK) scripts/occ_gating.tcl > $(MEASURE)/occ_gating_$$corner.log 2>&1 || status=1; \
 	done; \
+	for corner in $(MEASURE_CORNERS); do \
+	echo "measure: macro clock gates, $$corner corner"; \
+	CHECK_LAYOUT=$(LAYOUT)/11_final.odb CHECK_SPEF=$(VIEWS)/frltx_$$corner.spef CHECK_CORNER=$$corner \
+	CHECK_SDC=constraints/frltx_func.sdc $(ROUTE_CHECK) scripts/macro_gating.tcl > $(MEASURE)/macro_gating_$$corner.log 2>&1 || status=1; \
+	done; \
 	tclsh scripts/measure_summary.tcl $(MEASURE) || status=1; \
 	exit $$status
 
@@ -360,21 +318,21 @@ probe_writer: views
 	grep -E "^view_probe_writer_derate: (largest|apb_prdata\[4\] )" $(PROBE)/$$name.log; \
 	done
 
-# Sign-off of both releases
-# Release 1.0's layout and the ECO's are each signed off whole, in their own folders. The own
-# measurements and tests then run on the hand-off layout, and follow even when a step fails, so
-# that one run gives every figure.
-signoff: $(FLOW)/11_final.def $(FLOW)/11_final.gds $(ECO)/11_final.def $(ECO)/11_final.gds eco_synth views
-	@sha256sum $(FLOW)/11_final.def $(ECO)/11_final.def | sed 's/^/signoff: layout digest /'
+# Sign-off of the release
+# Release 1.1's layout is rebuilt first, since the sign-off compares the outline and pins with it.
+# The own measurements and tests then run on the routed block, and follow even when a step fails,
+# so that one run gives every figure.
+signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
+	@sha256sum $(R11)/11_final.def $(FLOW)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
-	signoff run $(SIGNOFF_ECO) || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory test_measure || status=1; \
 	$(MAKE) --no-print-directory tests || status=1; \
-	$(MAKE) --no-print-directory tests_eco || status=1; \
+	$(MAKE) --no-print-directory test_scan_final || status=1; \
+	$(MAKE) --no-print-directory test_macro_clocks || status=1; \
 	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
 	$(MAKE) --no-print-directory test_frame || status=1; \
 	exit $$status
@@ -408,14 +366,10 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
-# Design and bench sign-off of the patched RTL
-signoff_design_eco: eco_rtl
-	signoff run $(SIGNOFF_ECO) -j 6 --only lock,design,bench --out build/signoff/design_eco
-
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design signoff_design_eco flow_ci equivalence early check_floorplan tests test_xcheck_eco
+ci: signoff_design flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)
@@ -487,24 +441,9 @@ test_views: $(LAYOUT)/11_final.def views
 	SIGNOFF_REPORT=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/report.json \
 	tests/views/run $(LAYOUT) $(VIEWS) $(TESTS)/views
 
-# Tests of the ECO
-# The ECO stage must stop on a start database that is not release 1.0's.
-.PHONY: test_eco
+# Scan shift and capture through every chain of the routed netlist
+.PHONY: test_scan_final
 
-test_eco: $(ECO)/11_final.odb
-	@echo "tests: ECO stage on a wrong start database"
-	ROUTER="$(ROUTE_TEST)" tests/eco/run $(ECO) $(ECO)/tests/eco
-
-# Four-state reset and register clock check of the patched RTL
-.PHONY: test_xcheck_eco test_scan_eco
-
-test_xcheck_eco: $(ECO)/design.json
-	@echo "tests: four-state reset and register clock check of the patched RTL"
-	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(ECO)/tests/xcheck $(ECO)/rtl eco/asap7_mux_cells.v
-
-# Scan shift and capture through every chain of the ECO netlist
-test_scan_eco: $(ECO)/11_final.v
-	@echo "tests: scan shift and capture through every chain of the ECO netlist"
-	SIMULATOR="$(SIMULATE)" tests/scan/run $(ECO)/tests/scan $(ECO)/11_final.v
-
-tests_eco: test_eco test_xcheck_eco test_scan_eco
+test_scan_final: $(LAYOUT)/11_final.v
+	@echo "tests: scan shift and capture through every chain of the routed netlist"
+	SIMULATOR="$(SIMULATE)" tests/scan/run $(TESTS)/scan_final $(LAYOUT)/11_final.v

@@ -39,6 +39,9 @@ set lvt 0
 set cell_area 0.0
 set macro_area 0.0
 set physical 0
+set spares 0
+set spare_groups [dict create]
+set loose {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
@@ -47,6 +50,34 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
+
+    # Count spare cells apart
+    # Every input of a spare must come from a tie cell, but for the flip-flop's clock, which must
+    # come from a clock net.
+    if {[regexp {^spare_([a-z]+_clk)_([0-9]+)_} [$inst getName] -> domain group]} {
+        incr spares
+        set cell_area [expr {$cell_area + $area}]
+        dict set spare_groups "$domain $group" 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set source ""
+            if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+                set source [[[$net getFirstOutput] getInst] getMaster]
+                set source [$source getName]
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK"} {
+                set ok [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+            } else {
+                set ok [string match TIELO* $source]
+            }
+            if {!$ok} {
+                lappend loose "[$inst getName]/$pin"
+            }
+        }
+        continue
+    }
     if {[regexp {^(FILLER|DECAP)} $name]} {
         incr physical
         continue
@@ -67,6 +98,14 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 puts [format "cell_figures: %d cells, %d SLVT, %d LVT, %d RVT, %d fill, decap and tap cells" \
     $cells $slvt $lvt [expr {$cells - $slvt - $lvt}] $physical]
 verdict slvt_share [expr {$cells > 0 && $share <= 32.0}] [format "%.1f%% of cells, at most 32%%" $share]
+
+# Check the spare groups
+set domains [lsort -unique [lmap key [dict keys $spare_groups] {lindex $key 0}]]
+puts [format "cell_figures: %d spare cells with their ties in %d groups (%s), not counted above" \
+    $spares [dict size $spare_groups] [join [lmap domain $domains {format "%s %d" $domain \
+    [llength [lsearch -all [lmap key [dict keys $spare_groups] {lindex $key 0}] $domain]]}] ", "]]
+verdict spares [expr {$domains eq {apb_clk frl_clk pix_clk} && ![llength $loose]}] \
+    [format "groups in %s, %d spare inputs neither tied low nor clocked %s" [join $domains ", "] [llength $loose] [lrange $loose 0 4]]
 
 # Check the outline
 set core [$block getCoreArea]

@@ -46,6 +46,7 @@ verdict "parasitics $mode $corner" [expr {![llength $missing]}] \
 # for the skew of the tree behind it.
 set insertion_limit 350.0
 set skew_limit 80.0
+set macro_late_limit 40.0
 foreach clock {frl_clk pix_clk} {
     set flops {}
     set controller {}
@@ -115,6 +116,13 @@ foreach clock {frl_clk pix_clk} {
         [format "%.1f ps, at most %.0f ps" $latest $insertion_limit]
     verdict "$clock skew $mode $corner" [expr {$skew <= $skew_limit}] \
         [format "%.1f ps over %d flops and macro pins, at most %.0f ps" $skew [llength $tree] $skew_limit]
+
+    # Hold the macro pins to release 1.1's lateness
+    # Release 1.1's macro pins came 26 to 40 ps after the flops' mean at the slow corner, and the
+    # gates must not make them later.
+    set late [expr {[tcl::mathfunc::max {*}$macros] - $flop_mean}]
+    verdict "$clock macro lateness $mode $corner" [expr {$late <= $macro_late_limit}] \
+        [format "latest macro pin %.1f ps after the flops' mean, at most %.0f ps" $late $macro_late_limit]
 }
 
 puts "clock_tree_figures: $passed passed, $failed failed"

@@ -75,7 +75,7 @@ foreach corner $corners {
     foreach mode $modes {
         set expected [list "parasitics $mode $corner"]
         foreach clock {frl_clk pix_clk} {
-            lappend expected "$clock insertion $mode $corner" "$clock skew $mode $corner"
+            lappend expected "$clock insertion $mode $corner" "$clock skew $mode $corner" "$clock macro lateness $mode $corner"
         }
         read_log $folder/clock_trees_${mode}_$corner.log clock_tree_figures \
             {{^(frl|pix)_clk (func|capture) (slow|fast): [0-9]+ flops }} $expected
@@ -103,7 +103,8 @@ foreach corner $corners {
 
 # Cells and outline
 lappend out "" "Cells and outline"
-read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, }} {slvt_share aspect utilisation}
+read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, } {^[0-9]+ spare cells with their ties in }} \
+    {slvt_share spares aspect utilisation}
 
 # Clock controller gates
 lappend out "" "Clock controller gates, capture constraints with the PLL gate's enable free"
@@ -113,6 +114,13 @@ foreach corner $corners {
         lappend expected "$controller setup $corner" "$controller hold $corner"
     }
     read_log $folder/occ_gating_$corner.log occ_gating {} $expected
+}
+
+# Macro clock gates
+lappend out "" "Macro clock gates, functional constraints at the full clock rates"
+foreach corner $corners {
+    set expected [list "parasitics $corner" "gates $corner" "gate enables setup $corner" "gate enables hold $corner"]
+    read_log $folder/macro_gating_$corner.log macro_gating {{^\S+ (setup|hold) (slow|fast) \S+: slack }} $expected
 }
 
 # Write the summary

@@ -8,6 +8,20 @@ synth = "build/flow/synth/frltx.v"
 def = "build/flow/11_final.def"
 gds = "build/flow/11_final.gds"
 
+# Release 1.1's slot
+# Release 2.0 is laid out anew from synthesis in release 1.1's outline, with its pins in the same
+# places and order. make rebuilds release 1.1's routed layout from its own commit for the start.
+[frozen]
+start = "build/release11/11_final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the SoC's slot, the PHY and display-pipe abutments and the top's wiring to the pins stay as in release 1.1"
+
+# Power recovery
+# Release 1.1 drew 82.3 mW in the workload, 42.9 mW of it on the macros' ungated clock pins.
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
 # SRAM macros with models of their LEF pins
 [[macro]]
 name = "fakeregfile_128x64"
@@ -135,3 +149,8 @@ reason = "lockup latches where a scan chain crosses from one clock tree to anoth
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "the register map ignores the byte offset and has no field in write data bits 30 to 24"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for metal-only changes, every input but a flip-flop's clock tied low and every output open"
