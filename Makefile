@@ -447,3 +447,10 @@ test_views: $(LAYOUT)/11_final.def views
 test_scan_final: $(LAYOUT)/11_final.v
 	@echo "tests: scan shift and capture through every chain of the routed netlist"
 	SIMULATOR="$(SIMULATE)" tests/scan/run $(TESTS)/scan_final $(LAYOUT)/11_final.v
+
+# Macro clock pin toggles against accesses in the workload, on the routed netlist
+.PHONY: test_macro_clocks
+
+test_macro_clocks: $(LAYOUT)/11_final.v
+	@echo "tests: macro clock pin toggles against accesses in the workload"
+	SIMULATOR="$(SIMULATE)" tests/macro_clocks/run $(TESTS)/macro_clocks $(LAYOUT)/11_final.v
