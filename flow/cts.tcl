@@ -69,7 +69,9 @@ proc tree_nets {net} {
 proc drives_register {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[[[$iterm getInst] getMaster] getName] in [concat $::clock_buffers $::clock_root_buffer]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$master in [concat $::clock_buffers $::clock_root_buffer]} continue
+        if {[string match $::macro_clock_gate_pattern $master] && [string match {*_[rw]clk_gate.u_icg} [[$iterm getInst] getName]]} continue
         return 1
     }
     return 0
@@ -110,9 +112,6 @@ foreach {clock_pin root_name iterm} $gate_sinks {
     set feed [input_net $best]
     set gate [$clock_pin getInst]
     $clock_pin connect $feed
-    if {[[$gate getMaster] getName] ne $macro_clock_gate} {
-        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
-    }
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
     $gate setPlacementStatus PLACED
     incr count
@@ -120,19 +119,6 @@ foreach {clock_pin root_name iterm} $gate_sinks {
         [[$iterm getMTerm] getName] [$gate getName] [$feed getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
-
-# Rule the trunks
-# Nets between tree buffers get double width and spacing on M5 to M7. The leaf nets keep the
-# default rule, since they end on the cells' M1 pins.
-create_ndr -name clock_trunk -width [dict get $clock_trunk_ndr width] -spacing [dict get $clock_trunk_ndr spacing]
-set trunks 0
-foreach clock_net [$block getNets] {
-    if {[$clock_net getSigType] ne "CLOCK"} continue
-    if {[drives_register $clock_net]} continue
-    assign_ndr -ndr clock_trunk -net [$clock_net getName]
-    incr trunks
-}
-puts "clock tree: $trunks trunk nets take the double rule"
 
 # Legalise
 set_propagated_clock [all_clocks]
@@ -235,6 +221,20 @@ foreach {clock_pin root_name iterm} $gate_sinks {
 puts "clock tree: $raised gate moves up the tree"
 global_connect
 detailed_placement
+
+# Rule the trunks
+# Nets between tree buffers and macro gates get double width and spacing on M5 to M7, once the
+# gates have moved. The leaf nets keep the default rule, since they end on the cells' M1 pins.
+create_ndr -name clock_trunk -width [dict get $clock_trunk_ndr width] -spacing [dict get $clock_trunk_ndr spacing]
+set trunks 0
+foreach clock_net [$block getNets] {
+    if {[$clock_net getSigType] ne "CLOCK"} continue
+    if {[drives_register $clock_net]} continue
+    assign_ndr -ndr clock_trunk -net [$clock_net getName]
+    incr trunks
+}
+puts "clock tree: $trunks trunk nets take the double rule"
+
 
 # Report the trees
 estimate_parasitics -placement

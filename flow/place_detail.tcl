@@ -10,6 +10,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# Size the macro clock gates
+# Each drives a macro clock pin of 25 fF, on which the synthesised ICGx2 took about 90 ps with a
+# 136 ps slew at the tree stage's estimate.
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name $macro_clock_pins {
+        set net [[$inst findITerm $name] getNet]
+        set gate [[$net getFirstOutput] getInst]
+        if {![string match $macro_clock_gate_pattern [[$gate getMaster] getName]]} {
+            error "detailed placement: [$inst getName]/$name is not driven by a clock gate"
+        }
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        incr resized
+    }
+}
+puts "detailed placement: $resized macro clock gates as $macro_clock_gate"
+
 # Spare cells
 source flow/spares.tcl
 

@@ -113,7 +113,8 @@ set spare_register_floor 40
 
 # Placement
 set port_buffer_cell BUFx2_ASAP7_75t_R
-set held_port_buffers {scan_clk test_capture_frl test_capture_pix}
+set held_port_buffers {scan_clk test_capture_frl test_capture_pix scan_en test_mode}
+set held_port_nets {test_mode}
 set placement_density 0.60
 set placement_seed 1
 

@@ -76,12 +76,14 @@ proc spare_places {clock columns rows} {
 }
 
 # Find a domain's clock net
-# Before the tree is built every register of a domain hangs on its root net.
+# Before the tree is built every register of a domain hangs on its root net. The clock
+# controllers' own registers run on the raw PLL clock ahead of the controller, so they are passed by.
 proc spare_clock_net {clock} {
     set block [ord::get_db_block]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match u_occ_* [$inst getName]]} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
         if {$net ne "NULL"} {
             return $net
