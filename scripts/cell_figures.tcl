@@ -40,6 +40,7 @@ set cell_area 0.0
 set macro_area 0.0
 set physical 0
 set spares 0
+set spare_ties 0
 set spare_groups [dict create]
 set loose {}
 foreach inst [$block getInsts] {
@@ -53,9 +54,13 @@ foreach inst [$block getInsts] {
 
     # Count spare cells apart
     # Every input of a spare must come from a tie cell, but for the flip-flop's clock, which must
-    # come from a clock net.
+    # share a leaf of its domain's tree with working flops behind the clock controller.
     if {[regexp {^spare_([a-z]+_clk)_([0-9]+)_} [$inst getName] -> domain group]} {
-        incr spares
+        if {[string match TIE* $name]} {
+            incr spare_ties
+        } else {
+            incr spares
+        }
         set cell_area [expr {$cell_area + $area}]
         dict set spare_groups "$domain $group" 1
         foreach iterm [$inst getITerms] {
@@ -68,7 +73,18 @@ foreach inst [$block getInsts] {
             }
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "CLK"} {
-                set ok [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+                set ok [expr {$net ne "NULL" && [string match BUF* $source]}]
+                set working 0
+                if {$ok} {
+                    foreach sink [$net getITerms] {
+                        set other [$sink getInst]
+                        if {$other eq $inst || [string match u_occ_* [$other getName]]} continue
+                        if {[regexp {^(SDF|DFF)} [[$other getMaster] getName]]} {
+                            set working 1
+                        }
+                    }
+                }
+                set ok [expr {$ok && $working}]
             } else {
                 set ok [string match TIELO* $source]
             }
@@ -101,8 +117,8 @@ verdict slvt_share [expr {$cells > 0 && $share <= 32.0}] [format "%.1f%% of cell
 
 # Check the spare groups
 set domains [lsort -unique [lmap key [dict keys $spare_groups] {lindex $key 0}]]
-puts [format "cell_figures: %d spare cells with their ties in %d groups (%s), not counted above" \
-    $spares [dict size $spare_groups] [join [lmap domain $domains {format "%s %d" $domain \
+puts [format "cell_figures: %d spare cells and %d tie cells in %d groups (%s), not counted above" \
+    $spares $spare_ties [dict size $spare_groups] [join [lmap domain $domains {format "%s %d" $domain \
     [llength [lsearch -all [lmap key [dict keys $spare_groups] {lindex $key 0}] $domain]]}] ", "]]
 verdict spares [expr {$domains eq {apb_clk frl_clk pix_clk} && ![llength $loose]}] \
     [format "groups in %s, %d spare inputs neither tied low nor clocked %s" [join $domains ", "] [llength $loose] [lrange $loose 0 4]]

@@ -20,6 +20,10 @@ styles = [
     ("frl_register", 0x1f5fbf, 0x1f5fbf, 0),
     ("clock", 0xc0392b, 0xc0392b, 0),
     ("macro", 0x9fb3c8, 0x34495e, 0),
+    ("spare", 0x000000, 0x000000, 0),
+    ("spare_group", 0x000000, 0x000000, 1),
+    ("macro_gate", 0xd81b60, 0xd81b60, 0),
+    ("gate_mark", 0xd81b60, 0xd81b60, 1),
     ("core", 0x808080, 0x808080, 1),
     ("die", 0x000000, 0x000000, 1),
     ("pin", 0x000000, 0x000000, 0),
@@ -124,8 +128,8 @@ for side, first, last, interface in runs:
 # Draw the legend under the die
 legend = [
     ("frl_register", "frl_clk"), ("pix_register", "pix_clk"), ("apb_register", "apb_clk"),
-    ("none_register", "other clocks"), ("clock", "clock tree"), ("logic", "logic"),
-    ("macro", "register files")]
+    ("none_register", "other"), ("clock", "tree"), ("logic", "logic"),
+    ("macro", "macros"), ("macro_gate", "macro gates"), ("spare_group", "spares")]
 x = die.left
 y = die.bottom - 9.0
 for kind, words in legend:
@@ -154,7 +158,7 @@ while not iterator.at_end():
     node.fill_color = 0xff000000 | fill
     node.frame_color = 0xff000000 | frame
     node.dither_pattern = dither
-    node.width = 2 if name in ("die", "core") else 1
+    node.width = 2 if name in ("die", "core", "spare_group", "gate_mark") else 1
     node.name = name
     view.set_layer_properties(iterator, node)
     iterator.next()

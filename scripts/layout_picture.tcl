@@ -83,6 +83,8 @@ set output [open $::env(PICTURE_GEOMETRY) w]
 puts $output [box_line die frltx [$block getDieArea]]
 puts $output [box_line core frltx [$block getCoreArea]]
 set counts [dict create]
+set spare_boxes [dict create]
+set gate_marks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
@@ -92,7 +94,19 @@ foreach inst [$block getInsts] {
     }
     set kind logic
     set cell [$master getName]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    if {[regexp {^(spare_[a-z]+_clk_[0-9]+)_} [$inst getName] -> group]} {
+        set kind spare
+        if {[dict exists $spare_boxes $group]} {
+            lassign [dict get $spare_boxes $group] left bottom right top
+            dict set spare_boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+                [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+        } else {
+            dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    } elseif {[string match {*_[rw]clk_gate.u_icg} [$inst getName]]} {
+        set kind macro_gate
+        lappend gate_marks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
         set kind filler
     } elseif {[$master isSequential]} {
         set clock NULL
@@ -107,6 +121,22 @@ foreach inst [$block getInsts] {
     }
     dict incr counts $kind
     puts $output [box_line $kind - $box]
+}
+
+# Frame the spare groups and the macro clock gates
+# Both are a few cells wide, so each gets a frame 1.5 um out from its cells.
+proc frame_line {kind name corners} {
+    set margin [expr {1.5 * $::dbu}]
+    lassign $corners left bottom right top
+    set scale [expr {1.0 / $::dbu}]
+    return [format "%s %s %.3f %.3f %.3f %.3f" $kind $name [expr {($left - $margin) * $scale}] \
+        [expr {($bottom - $margin) * $scale}] [expr {($right + $margin) * $scale}] [expr {($top + $margin) * $scale}]]
+}
+dict for {group corners} $spare_boxes {
+    puts $output [frame_line spare_group $group $corners]
+}
+foreach corners $gate_marks {
+    puts $output [frame_line gate_mark - $corners]
 }
 
 # Write the signal pins

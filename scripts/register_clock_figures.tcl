@@ -86,12 +86,22 @@ proc clocks_at {pin} {
 }
 
 # Find the multiplexer ahead of the register tree
-# The root buffer of the register tree is the same before and after the ECO, so the multiplexer is
-# whatever drives the root's input. A driver with a single input is no multiplexer.
-set root_name clkbuf_0__05163_
-set root [get_cells -quiet $root_name]
-if {$root eq ""} {
-    verdict "multiplexer $mode $corner" 0 "no register tree root $root_name"
+# The walk starts at a register file flop's clock pin and climbs through the tree's buffers. The
+# last buffer is the tree's root, and the multiplexer is whatever drives the root's input. A driver
+# with a single input is no multiplexer.
+set root_name ""
+set start [lindex [get_pins -quiet -of_objects [get_cells -quiet u_regs.*] -filter "is_clock == 1"] 0]
+set net [expr {$start eq "" ? "" : [get_nets -quiet -of_objects $start]}]
+for {set level 0} {$net ne "" && $level < 20} {incr level} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} break
+    set root_name [get_full_name $cell]
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+}
+if {$root_name eq ""} {
+    verdict "multiplexer $mode $corner" 0 "no register tree root above the register file's flops"
     finish
 }
 set root_input [get_pins $root_name/A]
