@@ -238,3 +238,111 @@ Changes after release 1.0
      - four-state check of the register clock in both ``test_mode`` values (tests/xcheck), scan through
        every chain of the ECO netlist (tests/scan), register clock figures in ``make measure``, and the
        ECO's sign-off with release 1.0's layout frozen
+
+Release 2.0 review
+------------------
+
+The plan of the macro clock gates and the spare cells was reviewed against the requirements before
+the first layout was signed off, with cases worked on the RTL, on the tree stage's checkpoint and in
+short netlist simulations. Rows with severity none are cases that were worked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The spare flip-flops of frl_clk and pix_clk took the clock net of the first register the timer
+       listed, a clock controller register on the raw PLL pin. In 400 shift cycles a spare flip-flop
+       saw 4,000 PLL edges while the frl tree saw 400, so a change that used it would run outside
+       scan and capture control.
+     - serious
+     - The placement stage takes the clock net of a register behind the clock controller, and the
+       spare check requires each spare flip-flop to share a tree leaf with working flops.
+     - ``spares`` in ``make measure``, which fails on a copy of the layout with a spare flip-flop on
+       the frl_clk port net (tests/measure)
+   * - G2
+     - A spare flip-flop is a plain flip-flop placed after stitching, so a stage built from it is not
+       scanned.
+     - minor
+     - Kept, and stated in the plan.
+     - none
+   * - G3
+     - Gates that move up the tree gather on one trunk net a domain (66 fF, 66 to 94 ps of slew at the
+       gates at the tree stage's estimate), which had no trunk rule because the rule was given before
+       the gates moved.
+     - minor
+     - The trunk rule is given after the moves, to nets that feed buffers and macro gates.
+     - insertion, skew and macro lateness in ``make measure`` at SS and FF on the routed block, and
+       sign-off's clock and slew checks
+   * - G4
+     - The plan said the macros stay quiet in shift and that scan tests each enable at speed. In shift
+       the gates follow the chains' data (99 to 247 edges of 400), and the read that an at-speed
+       enable decides is captured by no flop.
+     - minor
+     - The plan states both, and rests the enables' timing on the timing checks.
+     - gate enable setup and hold in ``make measure`` at SS and FF
+   * - G5
+     - The macro models charge 1.345 pJ on the falling edge too, which the plan left out.
+     - minor
+     - The plan gives both edges and marks the figure as an estimate.
+     - sign-off's power check
+   * - G6
+     - The plan's enable table said reads happen only on active cycles and that a flush clears the
+       enables. The line buffer's reads run on every cycle with unread words, and the packet buffer's
+       read enable stays high while a packet waits and is cleared only by the frl reset.
+     - minor
+     - The table gives each enable as the RTL has it, with its share of cycles in the workload.
+     - macro clock toggle check (tests/macro_clocks)
+   * - G7
+     - The plan said no register bank is gated, but the formatter gates three of its own.
+     - minor
+     - The plan names them.
+     - none
+   * - G8
+     - An unknown enable after power-up.
+     - none
+     - The first edge passes an unknown enable, as the ungated macro took one, and the enables are
+       known from the second edge after reset.
+     - four-state reset check (tests/xcheck)
+   * - G9
+     - Enable setup and hold at the gate, whose clock arrives earlier than the flops' when it moves up.
+     - none
+     - At least 405 ps of setup at 1 GHz and 100 ps of hold at FF at the tree stage.
+     - gate enable checks in ``make measure``
+   * - G10
+     - The macros' 50 ps input hold with earlier macro clocks.
+     - none
+     - Earlier macro clocks give hold more room, and hold repair keeps its margin.
+     - sign-off's hold check in every mode at SS and FF
+   * - G11
+     - Insertion and skew with the gates in the tree.
+     - none
+     - Within the limits at the tree stage, with the macro pins 21 ps early to 2 ps late.
+     - clock tree figures in ``make measure``
+   * - G12
+     - A read or write in the cycle a gate opens or closes, a reset of one domain, a flush, lane-mode
+       and format changes.
+     - none
+     - The gate passes an edge exactly when the macro's own enable is high at it, so no access is
+       lost or added. The bench passes every run on the new RTL.
+     - the bench in sign-off, and sign-off's equivalence checks
+   * - G13
+     - The test enable tied low.
+     - none
+     - No scan flop sits behind a macro gate, so shift needs no open gate.
+     - scan through every chain of the routed netlist (tests/scan)
+   * - G14
+     - The tree stage resized the gates from ICGx2 to ICGx5, after the placed netlist that CI proves.
+     - minor
+     - The placement stage sizes the gates, so the netlist that CI proves holds them.
+     - equivalence of the placed netlist with the RTL in CI
+   * - G15
+     - Glitches on the gated clocks.
+     - none
+     - The gate's latch holds the enable through the high phase.
+     - none beyond the timing of each enable; glitches are not simulated

@@ -525,61 +525,72 @@ repair.
 Macro clock gating
 ~~~~~~~~~~~~~~~~~~
 
-Each macro draws 1.345 pJ on every rising edge of either clock pin, whether or not the port is used. In
-release 1.1 every ``rclk`` toggled at 1 GHz and every ``wclk`` at 594 MHz, which gave 42.9 mW of the
+The register file models charge 1.345 pJ on every rising and every falling edge of either clock pin,
+whether or not the port is used, which is an estimate from an abstract model with a typical view only.
+In release 1.1 every ``rclk`` toggled at 1 GHz and every ``wclk`` at 594 MHz, which gave 42.9 mW of the
 82.3 mW that sign-off's power check reported for the workload test, against 8.1 mW for all registers,
 clock buffers and logic together. The RTL freeze of release 1.1 is lifted for this change alone, on
 the grounds of that report. From release 2.0 each of the 20 macro clock pins has its own clock gate
-(``clock_gate``, an ``ICGx2`` of the kit) inside the macro's wrapper, and passes an edge only in a cycle
-that accesses the port.
+(``clock_gate``, a kit ICG) inside the macro's wrapper, and passes an edge only in a cycle that
+accesses the port.
 
 .. list-table::
    :header-rows: 1
 
    * - gate
      - clock
-     - enable, registered in the cycle before the edge
-     - accesses in the workload
+     - enable, from registers of the gate's clock
+     - open in the workload test
    * - line buffer macro *i*, ``u_wclk_gate``
      - pix_clk
      - ``wr_enable_q`` and ``wr_bank_q`` = *i* / 4, the word register's write
-     - one edge for each 256-bit word, on the four macros of its bank
+     - once for each 256-bit word, on the four macros of its bank (13% of pix_clk cycles)
    * - line buffer macro *i*, ``u_rclk_gate``
      - frl_clk
      - ``rd_en`` and column 0 or column 1 in macro *i*
-     - two of the eight macros on each active cycle with words to read
+     - on every cycle in which the line buffer holds unread words, in two of the eight macros
+       (24% of frl_clk cycles)
    * - packet buffer macro *i*, ``u_wclk_gate``
      - pix_clk
      - an accepted beat whose address bit 0 is *i*
-     - one edge for each 64-bit beat
+     - once for each 64-bit beat (0.3% of pix_clk cycles)
    * - packet buffer macro *i*, ``u_rclk_gate``
      - frl_clk
-     - ``read_enable``, a committed packet to read
-     - both macros on each active cycle with packet data
+     - ``read_enable``, a committed packet not yet read out
+     - on every cycle while a committed packet waits, in both macros (94% of frl_clk cycles)
 
 The gate's enable is the same signal as the macro's own ``wen_in`` or ``ren_in``, which stays connected.
 The gate's latch is transparent while the clock is low and holds the enable through the high phase, so
 the macro receives an edge exactly when the enable is high at that edge, which is the edge on which an
 ungated macro would have written or read. The read register inside the macro holds its data while no
 edge comes, as it did with the enable low, so the block's ports behave cycle for cycle as in release 1.1.
-Every enable is decoded from registers of the gate's own clock, so an enable reaches its gate within a
-cycle and never crosses a domain. A reset or a flush clears these registers synchronously, so the
-gate closes one edge after the reset or the flush starts, and no write or read is lost or added.
+Every enable is decoded from registers of the gate's own clock, so it reaches its gate within a cycle
+and never crosses a domain. After power-up the first edge at each gate passes an unknown enable, as the
+ungated macro took an unknown enable, and the enables are known from the second edge after reset. The
+packet buffer's ``read_enable`` is cleared by the frl reset and not by a flush, so after a flush its two
+read gates stay open until the cleared packet count has crossed from the pix side.
 
 The test enable of every macro gate is tied low. No scan flop sits behind these gates, so shift needs no
-open gate, and in shift and in slow and at-speed capture each macro is clocked exactly when the state
-loaded into the chains writes or reads it. This keeps the macros quiet while shifting and tests each
-enable at speed in capture, through the read data that the column registers capture.
+open gate. In shift the enables follow the data in the chains, so the macros are clocked on some shift
+edges, with unknown enables where a chain holds unreset flops, and the macros' contents are not part of
+any pattern. In an at-speed capture the enable launched by the first pulse decides the macro edge at
+the second pulse, whose read data no flop captures, so the enable paths are not tested at speed by
+scan. Their timing rests on the timing checks of each gate's enable at the full clock rate, which
+``make measure`` reports at SS and FF.
 
-The tree builder treats a gate as a leaf, in the place of the leaf buffer of release 1.1. The gates are
-taken off their clock nets while the register trees are built. Each gate then stands beside its
-macro's clock pin and is fed from the net into the nearest leaf buffer. Where the estimate puts a macro
-pin more than 10 ps after the mean of its domain's flops, the gate moves up the tree one level at a
-time, at most three levels, and a gate that would reach the root net goes on a buffer of its own
-beside the root instead, so that the wire into the macro band does not load the clock controller's
-output. Register banks are not gated: the largest bank with an enable, the line buffer's word register
-(256 flops), drew 0.22 mW in release 1.1's workload, and no bank's clock share would repay a gate's own
-load and its test.
+The tree builder treats a gate as a leaf, in the place of the leaf buffer of release 1.1. The placement
+stage sizes every macro gate to ``ICGx5``, since the synthesised ``ICGx2`` took about 90 ps and a 136 ps
+slew on the macro pin's 25 fF. The gates are taken off their clock nets while the register trees are
+built. Each gate then stands beside its macro's clock pin and is fed from the net into the nearest leaf
+buffer. Where the estimate puts a macro pin more than 10 ps after the mean of its domain's flops, the
+gate moves up the tree one level at a time, at most three levels, and a gate that would reach the root
+net goes on a buffer of its own beside the root instead, so that the wire into the macro band does not
+load the clock controller's output. Nets that feed buffers and gates take the trunk rule after the moves.
+
+The formatter already gates three of its own register banks, its accumulator among them. No other
+bank is gated: the largest other bank with an enable, the line buffer's word register (256 flops),
+drew 0.22 mW in release 1.1's workload, and no bank's clock share would repay a gate's own load and its
+test.
 
 Spare cells
 ~~~~~~~~~~~
@@ -589,7 +600,8 @@ holds two inverters, two NAND2, two NOR2, an AO22, an AOI22, a flip-flop and a b
 wrong polarity, a missed term in an enable, a wider term, a multiplexer (an AO22 with an inverter, since
 the kit has no multiplexer cell), a missed or retimed stage and a repeater or hold fix. Every input is
 tied low through the group's own tie cell and every output is left open. The flip-flop hangs on its
-domain's clock tree, so that a change needs no clock wiring. The placement stage cuts the placed
+domain's clock tree behind the clock controller, so that a change needs no clock wiring. It is a plain
+flip-flop and stands outside the scan chains, so a stage that a change builds from it is not scanned. The placement stage cuts the placed
 registers of each domain into a grid of tiles (two by three for frl_clk and pix_clk, one for apb_clk),
 and puts a group at the mean place of the registers of each tile that holds at least 40 of them.
 

@@ -150,7 +150,8 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "the register map ignores the byte offset and has no field in write data bits 30 to 24"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for metal-only changes, every input but a flip-flop's clock tied low and every output open"
+# Spare cells
+# The spare groups (spare_<clock>_<group>_*) hold constant outputs: every input but a flip-flop's
+# clock is tied low and every output is open, for later metal-only changes. The structure check
+# finds no constant output on an open pin and refuses an allow entry that matches nothing, so the
+# groups are listed here and not under [[allow]].
