@@ -326,6 +326,7 @@ signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	@sha256sum $(R11)/11_final.def $(FLOW)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory power_split || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
@@ -336,6 +337,12 @@ signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
 	$(MAKE) --no-print-directory test_frame || status=1; \
 	exit $$status
+
+# Power split of the sign-off's workload run
+.PHONY: power_split
+
+power_split:
+	@python3 scripts/power_split.py build/signoff/$(basename $(notdir $(SIGNOFF)))/power/instances.tsv
 
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/equivalence.sum: $(FLOW)/6_place_detail.v FORCE

@@ -39,6 +39,7 @@ set lvt 0
 set cell_area 0.0
 set macro_area 0.0
 set physical 0
+set kinds [dict create]
 set spares 0
 set spare_ties 0
 set spare_groups [dict create]
@@ -104,6 +105,21 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
+    if {[regexp {^(SDF|DFF|DLL|DHL)} $name]} {
+        dict incr kinds "flip-flops and latches"
+    } elseif {[string match ICG* $name]} {
+        dict incr kinds "clock gates"
+    } elseif {[regexp {^clk(buf|load)} [$inst getName]]} {
+        dict incr kinds "clock tree buffers"
+    } elseif {[regexp {^HB} $name]} {
+        dict incr kinds "delay cells"
+    } elseif {[regexp {^(BUF|INV)} $name]} {
+        dict incr kinds "buffers and inverters"
+    } elseif {[string match TIE* $name]} {
+        dict incr kinds "tie cells"
+    } else {
+        dict incr kinds "logic gates"
+    }
     if {[string match *_SL $name]} {
         incr slvt
     } elseif {[string match *_L $name]} {
@@ -113,6 +129,7 @@ foreach inst [$block getInsts] {
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 puts [format "cell_figures: %d cells, %d SLVT, %d LVT, %d RVT, %d fill, decap and tap cells" \
     $cells $slvt $lvt [expr {$cells - $slvt - $lvt}] $physical]
+puts "cell_figures: cells by kind: [join [lmap {kind count} $kinds {format {%d %s} $count $kind}] {, }]"
 verdict slvt_share [expr {$cells > 0 && $share <= 32.0}] [format "%.1f%% of cells, at most 32%%" $share]
 
 # Check the spare groups

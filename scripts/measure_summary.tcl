@@ -103,7 +103,7 @@ foreach corner $corners {
 
 # Cells and outline
 lappend out "" "Cells and outline"
-read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, } {^[0-9]+ spare cells and [0-9]+ tie cells in }} \
+read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, } {^[0-9]+ spare cells and [0-9]+ tie cells in } {^cells by kind: }} \
     {slvt_share spares aspect utilisation}
 
 # Clock controller gates

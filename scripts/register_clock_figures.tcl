@@ -222,21 +222,29 @@ if {[llength $untimed]} {
 set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
 
 # Read the pulse width checks of the registers
-# The report is asked for net by net, on the nets that feed the register pins, and every register
-# pin must come back with a high pulse row.
+# The report is asked for net by net, on the nets that feed the register pins, and every flop's
+# pin must come back with a high pulse row. A scan lockup latch is open while its clock is low, so
+# its row may be the low pulse's.
 set nets [lsort -unique [lmap pin $sinks {get_full_name [get_nets -of_objects $pin]}]]
 set checks [dict create]
+set low_checks [dict create]
 foreach net $nets {
     with_output_to_variable report {report_check_types -min_pulse_width -max_count 100000 -digits 3 -no_line_splits -net [get_nets $net]}
     foreach line [split $report \n] {
-        if {[regexp {^(\S+) \(high\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required actual slack]} {
-            dict set checks $pin [list $required $actual $slack]
+        if {[regexp {^(\S+) \((high|low)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin level required actual slack]} {
+            if {$level eq "high"} {
+                dict set checks $pin [list $required $actual $slack]
+            } else {
+                dict set low_checks $pin 1
+            }
         }
     }
 }
 set unchecked {}
 foreach pin [dict keys $widths] {
-    if {![dict exists $checks $pin]} {
+    if {[dict exists $checks $pin]} continue
+    set latch [string match DLL* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]
+    if {!($latch && [dict exists $low_checks $pin])} {
         lappend unchecked $pin
     }
 }
@@ -249,6 +257,7 @@ if {[llength $unchecked]} {
 # Compare the narrowest pulse with the half period
 set narrowest ""
 foreach pin [dict keys $widths] {
+    if {![dict exists $checks $pin]} continue
     lassign [dict get $checks $pin] required actual slack
     if {$narrowest eq "" || $actual < [lindex $narrowest 2]} {
         set narrowest [list $pin $required $actual $slack]
