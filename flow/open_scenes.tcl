@@ -48,6 +48,17 @@ foreach mode [lrange $modes 1 end] {
     define_scene ${mode}_fast -mode $mode -liberty $fast_corner_libs
     read_sdc -mode $mode constraints/frltx_$mode.sdc
 }
+
+# Widen the input ports' hold window in shift
+# Port budgets count from the register nearest the mean arrival of scan_clk. Sign-off picks it in a
+# session of one corner, and this two-corner session picks another, which on one layout left the
+# ports' hold in shift up to 13 ps short at FF after this session's repair. The flow therefore
+# repairs those ports against a window that opens earlier by this margin.
+set_mode shift
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -min [expr {-$shift_port_hold_margin}] [get_ports {scan_in[*] test_capture_frl test_capture_pix \
+    frl_rst_n pix_rst_n apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] vid_data[*] vid_valid \
+    vid_sof vid_sol vid_eol pkt_tdata[*] pkt_tvalid pkt_tlast}]
 set_mode func
 set scenes {slow fast capture_slow capture_fast shift_slow shift_fast}
 

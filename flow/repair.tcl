@@ -25,6 +25,23 @@ dict for {net pins} $clear_nets {
     puts "repair: delay cell ahead of [llength $pins] clear pins on $net"
 }
 
+# Delay each scan input into its chain
+# The tester's bounds count from the mean arrival of scan_clk, whose register the sign-off picks in
+# a session of one corner and this two-corner session does not repeat. With this session's own
+# reference the first flops' hold looked met, and sign-off found up to 13 ps missing at FF. One
+# delay cell behind each scan input's buffer gives the margin, since the input has 7 ns to spare.
+foreach port [get_ports {scan_in[*]}] {
+    set port_net [get_nets -of_objects $port]
+    set buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"]]
+    if {[llength $buffer] != 1} {
+        error "repair: [get_full_name $port] does not feed one port buffer"
+    }
+    set chain_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set pins [get_pins -of_objects $chain_net -filter "direction == input"]
+    insert_buffer -buffer_cell $scan_in_delay_cell -load_pins $pins -buffer_name scan_in_delay -net_name scan_in_delay
+}
+puts "repair: delay cells behind [llength [get_ports {scan_in[*]}]] scan inputs"
+
 # Repair setup and hold
 # Hold is repaired in the test modes too, since under scan_clk the paths between the trees are
 # paths of one clock.

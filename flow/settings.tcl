@@ -150,7 +150,9 @@ set clock_trunk_ndr {width *2 spacing *2}
 # extracted layout.
 set setup_margin 15
 set hold_margin 30
+set shift_port_hold_margin 30
 set reset_delay_cell HB3xp67_ASAP7_75t_R
+set scan_in_delay_cell HB3xp67_ASAP7_75t_R
 
 # Routing
 # Detailed routing waits for a global route without overflow and with slack in these bounds (ps).
