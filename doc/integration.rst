@@ -3,9 +3,10 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. The views and every figure below are those of release 1.1, run 9 of the run
-records, unless a row names another source. Release 1.1 is release 1.0's layout with ECO 1, which
-builds the register clock multiplexer from kit cells and changes nothing else at the block's edge.
+interface description. The views and every figure below are those of release 2.0, run 11 of the run
+records, unless a row names another source. Release 2.0 keeps release 1.1's outline, pins and pin
+order, so it drops into release 1.1's place in the SoC unchanged. Inside, it gates each macro clock pin
+and carries spare cells.
 
 Views
 -----
@@ -73,11 +74,12 @@ Supply and IR drop
 
 The supply pins, VDD and VSS, are the block's M9 straps over the core. Connect the top's M9 grid to them
 along their whole length. The specification's limit of 2.5% static IR drop a rail is shared between the
-levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 1.08%
-(7.6 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
-remaining 1.42%.
+levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 0.79%
+(5.5 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
+remaining 1.71%.
 
-In the workload run the block takes 82.3 mW at the typical corner, 74.2 mW of it in the ten macros.
+In the workload run the block takes 51.1 mW at the typical corner, 43.1 mW of it in the ten macros,
+of which the specification's assumption is 3 mW a macro. Release 1.1 took 82.3 mW.
 
 Clocks
 ------
@@ -92,33 +94,34 @@ Clocks
      - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 153.4 to 205.9 ps
-     - 95.4 to 126.5 ps
-     - 149.4 / 94.0 ps
+     - 161.2 to 191.9 ps
+     - 99.4 to 125.9 ps
+     - 163.4 / 103.7 ps
    * - pix_clk
      - 1.6835 ns
-     - 191.8 to 230.0 ps
-     - 114.3 to 138.5 ps
-     - 183.0 / 112.2 ps
+     - 177.7 to 217.9 ps
+     - 110.1 to 146.2 ps
+     - 184.3 / 116.6 ps
    * - apb_clk
      - 5.000 ns
-     - 132.6 to 134.0 ps
-     - 81.9 to 83.9 ps
-     - 123.2 / 77.2 ps
+     - 93.5 to 100.4 ps
+     - 59.7 to 63.5 ps
+     - 91.6 / 58.3 ps
    * - scan_clk
      - 10.000 ns
      - test only
      - test only
-     - 195.9 / 116.0 ps in shift
+     - 215.9 / 129.1 ps in shift
 
 The insertion delays of frl_clk and pix_clk are the same in func and capture mode, because both reach the
 registers through the clock controller's PLL gate. They are measured by ``make measure`` with each
 corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
-143 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
-phase of at least 2,494.7 ps at SS. The macros' clock pins
-are the latest sinks: frl_clk reaches them 39.7 ps and pix_clk 26.0 ps after the flops' mean at SS. Skew
-is 52.4 ps (frl_clk) and 38.2 ps (pix_clk) at SS, and 31.1 and 24.3 ps at FF. The mean arrivals are
-sign-off's. Balance the PHY's tree to frl_clk's and the display pipe's tree to pix_clk's mean arrival.
+145 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
+phase of at least 2,495.1 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
+an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 3.1 ps after the
+flops' mean in frl_clk and 6.5 ps before it in pix_clk. Skew is 23.7 ps (frl_clk) and 40.2 ps (pix_clk) at SS,
+and 21.6 and 36.1 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
+the display pipe's tree to pix_clk's mean arrival.
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes
 through a synchroniser.
@@ -148,16 +151,18 @@ The block was signed off with these budgets outside it.
      - func
 
 Each budget counts from the clock's mean arrival at its port registers. The constraints express this with
-``-reference_pin`` on one register whose arrival is nearest that mean: ``gen_lane[1].u_lane.data_q[4]``
-for frl_clk, ``u_line_buffer.wr_word_q[240]`` for pix_clk and ``u_regs.prdata_q[19]`` for apb_clk. Every
-data port has a buffer beside its pin and is registered inside the block. Minimum delays are 0 ps.
+``-reference_pin`` on one register whose arrival is nearest that mean: the read clock pin of packet
+buffer macro 1, behind its clock gate, for frl_clk, ``u_formatter.s0_data_q[68]`` for pix_clk and
+``u_regs.prdata_q[27]`` for apb_clk. Every data port has a buffer beside its pin and is registered
+inside the block. Minimum delays are 0 ps.
 
 The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
 arc in the models, because their bound ignores clock latency and an arc against the clock pin would
 subtract it. Apply the bound of the table at the top. Checked against flat timing of the routed block,
-every port's arcs agree within the check's tolerance except at 10 APB output sides, which read up to
-0.44 ps less slack than flat timing (apb_prdata[4] hold at SS, 0.06 ps beyond its tolerance). The model
-is pessimistic there, so a top that times the block from its models is safe on those sides (run 9).
+every port's arcs agree within the check's tolerance except at six output sides, which read up to
+0.45 ps less slack than flat timing (apb_prdata[16] hold at SS, 0.08 ps beyond its tolerance), with
+``pkt_tready`` and ``vid_ready`` setup among them. The model is pessimistic there, so a top that times the
+block from its models is safe on those sides (run 11).
 
 Reset behaviour
 ---------------

@@ -1,19 +1,19 @@
 name,figure,value
 frltx,bench_cycles,18734
 frltx,bench_link_chars_per_kcycle,2666
-frltx,cell_area_um2,3097.65
+frltx,cell_area_um2,3103.79
 frltx,core_area_um2,11281.5
 frltx,die_area_um2,12170.8
 frltx,excepted_endpoints,4326
 frltx,exceptions,55
-frltx,hold_slack_ns,0.009895
+frltx,hold_slack_ns,0.016258
 frltx,max_delays_ns,26.367
 frltx,period_ns,1
-frltx,power_mw,82.3475
-frltx,setup_slack_ns,0.099105
-frltx,synth_cells,18020
-frltx,timed_endpoints,29793
-frltx,wire_length_um,159688
+frltx,power_mw,51.1381
+frltx,setup_slack_ns,0.115962
+frltx,synth_cells,17973
+frltx,timed_endpoints,29853
+frltx,wire_length_um,158834
 frltx_eco,bench_cycles,18734
 frltx_eco,bench_link_chars_per_kcycle,2666
 frltx_eco,cell_area_um2,3097.39
