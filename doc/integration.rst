@@ -94,13 +94,13 @@ Clocks
      - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 161.2 to 191.9 ps
-     - 99.4 to 125.9 ps
+     - 161.2 to 191.0 ps
+     - 99.4 to 125.1 ps
      - 163.4 / 103.7 ps
    * - pix_clk
      - 1.6835 ns
-     - 177.7 to 217.9 ps
-     - 110.1 to 146.2 ps
+     - 177.8 to 217.9 ps
+     - 110.1 to 146.1 ps
      - 184.3 / 116.6 ps
    * - apb_clk
      - 5.000 ns
@@ -118,9 +118,9 @@ registers through the clock controller's PLL gate. They are measured by ``make m
 corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
 145 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
 phase of at least 2,495.1 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
-an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 3.1 ps after the
-flops' mean in frl_clk and 6.5 ps before it in pix_clk. Skew is 23.7 ps (frl_clk) and 40.2 ps (pix_clk) at SS,
-and 21.6 and 36.1 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
+an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 2.8 ps after the
+flops' mean in frl_clk and 6.4 ps before it in pix_clk. Skew is 23.6 ps (frl_clk) and 40.1 ps (pix_clk) at SS,
+and 21.7 and 36.0 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
 the display pipe's tree to pix_clk's mean arrival.
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes

@@ -3,16 +3,19 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 9. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 11. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 1.1 (runs 8
-and 9, which are identical). It shows the register files, the pins by interface and the registers
-coloured by clock, without the supply mesh and the signal wires. signoff.csv is written by the sign-off command's ``--record``.
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 2.0 (run
+11). It shows the register files, the pins by interface and the registers coloured by clock, with each
+macro clock gate and each spare group framed, without the supply mesh and the signal wires.
+signoff.csv is written by the sign-off command's ``--record``.
 
-The RTL is frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
-from a sign-off report, a review or a failing test, and is made as an ECO on the released layout: ECO 1
-(runs 8 and 9) patches the register clock multiplexer.
+The RTL was frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
+from a sign-off report, a review or a failing test. ECO 1 (runs 8 and 9) patched the register clock
+multiplexer on release 1.0's layout. Release 2.0 (runs 10 and 11) lifts the freeze on the grounds of
+release 1.1's power report, gates the macro clock pins, folds ECO 1 into the RTL, and is laid out anew
+from synthesis in release 1.1's outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +120,23 @@ from a sign-off report, a review or a failing test, and is made as an ECO on the
      - 0
      - 24,804 cells, 3,097 um2, 52.4%
      - `Release 1.1 <09-release-1.1.rst>`_
+   * - 10
+     - 46a5903, release 2.0's first layout
+     - synthesis to GDS, whole sign-off, own scripts
+     - +106.3, worst of all clocks
+     - 0
+     - +20.3 (FF)
+     - 0
+     - 0
+     - 3,115 um2 of cells, 51.1 mW
+     - `First layout of release 2.0 <10-release-2.0-first-layout.rst>`_
+   * - 11
+     - 1314946, fresh clone, release 2.0
+     - release 1.1's layout from its commit, release 2.0 from synthesis to GDS, sign-off, own scripts, SIGNOFF PASS with the release bars
+     - +116.0, worst of all clocks
+     - 0
+     - +16.3 (shift, FF)
+     - 0
+     - 0
+     - 24,365 cells, 52.5%, 51.1 mW
+     - `Release 2.0 <11-release-2.0.rst>`_

@@ -6,82 +6,149 @@ with Reed-Solomon parity, and sends them to the four-lane PHY at the east edge a
 the 1.0 GHz link clock. The block is RTL in SystemVerilog, laid out flat in ASAP7 with ten two-clock SRAM
 macros, in three modes: functional, scan shift and at-speed capture.
 
-This README describes **release 1.1**, commit 9af3af8: release 1.0's routed layout with ECO 1, which
-builds the register clock multiplexer from kit cells. Release 1.1 is **signed off**: rebuilt from a clean
-checkout, the whole sign-off of the ECO layout gives SIGNOFF PASS in all three modes at the slow, typical
-and fast corners, with the release bars and release 1.0's layout as its frozen start, and the project's
-own checks of the specification's targets pass on it. One check of the hand-off views is open (below).
-The RTL is frozen at commit a1e158f and changed for release 1.1 only by the patch in eco/. Release 1.0
-is commit d8ad515.
+This README describes **release 2.0**, commit 1314946: a power recovery, laid out anew from
+synthesis in release 1.1's outline and pins. Each macro clock pin passes through its own clock gate,
+opened only in the cycles that access its port, which takes the workload's power from 82.3 mW to
+51.1 mW. ECO 1's kit-cell register clock multiplexer is now part of the RTL, and spare cell groups
+stand over the logic of each clock domain. Release 2.0 is **signed off**: rebuilt from a clean checkout,
+the whole sign-off gives SIGNOFF PASS in all three modes at the slow, typical and fast corners, with the
+release bars and release 1.1's layout as its frozen start, and the project's own checks of the
+specification's targets pass on it. One check of the hand-off views is open (below). Release 1.1 is
+commit 9af3af8 and release 1.0 commit d8ad515.
 
 ![floorplan of the routed layout](runs/layout.png)
 
-The picture shows the register files in a north and a south row across the middle of the core, with logic
-in the channel between them, the pix_clk registers (orange) beside the video and packet pins on the west
-edge, the frl_clk registers (blue) beside the PHY pins on the east edge, and the APB registers (green)
-under the APB pins on the north edge.
+The picture shows the register files in a north and a south row across the middle of the core, each with
+its two clock gates (framed in red) beside its clock pins, the pix_clk registers
+(orange) beside the video and packet pins on the west edge, the frl_clk registers (blue) beside the PHY
+pins on the east edge, the APB registers (green) under the APB pins on the north edge, and the nine
+spare groups (black frames) over the registers of each domain.
 
 ## Targets and results
 
-Figures from run 9, release 1.1 (commit 9af3af8) rebuilt in a fresh clone from synthesis through release
-1.0's layout and the ECO, from sign-off of the ECO layout unless a row names another source. The run
-records are in [runs/](runs/README.rst).
+Figures from run 11, release 2.0 (commit 1314946) rebuilt in a fresh clone from synthesis, from
+its sign-off unless a row names another source. The run records are in [runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
-| frl_clk 1.0 GHz and pix_clk 594 MHz, setup at SS with 5% OCV, all modes | +99.1 ps worst (func and capture), +452 ps (shift) | met | sign-off |
-| hold at SS and FF, all modes, 10 ps uncertainty | +10.3 ps worst (shift, FF), +23.1 ps (func and capture, FF) | met | sign-off |
+| frl_clk 1.0 GHz and pix_clk 594 MHz, setup at SS with 5% OCV, all modes | +116.0 ps worst (func and capture), +433.4 ps (shift) | met | sign-off |
+| hold at SS and FF, all modes, 10 ps uncertainty | +16.3 ps worst (shift, FF), +21.9 ps (func and capture, FF) | met | sign-off |
 | port budgets: PHY 350 ps, video and packets 760 ps, APB 2.75 ns | timed against the mean clock arrival | met | sign-off (sdc, slack) |
+| power in the workload run, at most 55 mW (release 2.0's goal) | 51.1 mW, against 82.3 mW in release 1.1 | met | sign-off (power, goals) |
+| each macro clock pin toggles only when its port is accessed | toggles equal accesses on all 20 pins (82,180 of 298,640 source edges) | met | tests/macro_clocks |
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
 | whole 8K 4:2:0 12-bit frame against the model | 4,320 lines and 412 packets intact | met | tests/frame |
-| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture | 205.9 ps and 230.0 ps at SS, 126.5 ps and 138.5 ps at FF | met | make measure |
-| skew within frl_clk and within pix_clk at most 80 ps, macros included | 52.4 ps and 38.2 ps at SS | met | make measure |
-| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays, widths 0.508 and 0.851 ns at SS, 0.503 and 0.847 ns at FF | met | tests/occ, tests/scan, tests/occ_sdf |
-| OCC gate enable timed at full rate | setup and hold slack of at least 124 ps at SS and FF | met | make measure |
-| SLVT at most 32% of cells | 1.9% | met | make measure |
-| utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.4%, core 134.35 x 83.97 um, 1.600 | met | make measure |
-| outline goal, die area at most 12,200 um2 | 12,170.8 um2, die 138.35 x 87.97 um | met | sign-off (goals) |
+| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture, macros included | 191.0 ps and 217.9 ps at SS, 125.1 ps and 146.1 ps at FF | met | make measure |
+| skew within frl_clk and within pix_clk at most 80 ps, macros included | 23.6 ps and 40.1 ps at SS, 21.7 ps and 36.0 ps at FF | met | make measure |
+| macro clock pins no later against the flops than release 1.1 (40 ps) | at most 2.8 ps (frl_clk) and -6.4 ps (pix_clk) after the flops' mean at SS | met | make measure |
+| macro gate enables timed at full rate | setup slack at least 399.3 ps at SS, hold at least 114.0 ps at FF | met | make measure |
+| OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays | met | tests/occ, tests/scan, tests/occ_sdf |
+| OCC gate enable timed at full rate | setup and hold slack of at least 123.1 ps at SS and FF | met | make measure |
+| SLVT at most 32% of cells | 2.8% | met | make measure |
+| utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.5%, core 134.35 x 83.97 um, 1.600 | met | make measure |
+| outline goal, die area at most 12,200 um2 | 12,170.8 um2, die 138.35 x 87.97 um, release 1.1's | met | sign-off (goals, frozen) |
+| outline, pins and pin order of release 1.1 | unchanged | met | sign-off (frozen) |
 | pin edges and lane order | PHY east in lane order, video and packets west, APB, scan and test north | met | floorplan check |
 | signals M1 to M7, M8 and M9 power only | no signal above M7 | met | sign-off (routing) |
-| static IR drop at most 2.5% a rail, 3 mW a macro | 1.08% | met | sign-off (ir) |
-| 16 scan chains within 2% of the mean | 241 to 242 flops, 0.4% | met | tests/scan |
+| static IR drop at most 2.5% a rail, 3 mW a macro | 0.79% | met | sign-off (ir) |
+| 16 scan chains within 2% of the mean | 241 to 242 flops | met | tests/scan |
 | four-state reset check | no control output unknown after reset, register clock known and following the selected clock with test_mode low and high | met | tests/xcheck |
 
-Power in the workload run is 82.3 mW, of it 74.2 mW in the macros. The macro timing views are typical
-only, so paths through the macros are estimates with a 10% derate. The block has 28,330 placed instances
-without fill and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 synthesised
-cells, against a first estimate of 47,000. The corrected estimate is about 28,000.
+Power in the workload run splits as below (`make power_split`, from sign-off's power/instances.tsv). The
+macro pins' energy is the register file models' 1.345 pJ on each clock edge, with the data pins'
+share, and the macro timing and power views are typical only, so the macro figures are estimates.
 
-The limiting paths are the pacing rate into the mapper's credit bound (frl_clk, +89 ps with the hand-off
-SPEF), the formatter's line length arithmetic (pix_clk, +125 ps) and the scan inputs' hold in shift at FF
-(+10.3 ps). Run 6 gives each with what a faster grade would change.
+| part | release 1.1, mW | release 2.0, mW |
+| --- | --- | --- |
+| the specification's 3 mW a macro, which sign-off adds | 30.0 | 30.0 |
+| macro pins, nearly all clock pins | 42.9 | 11.8 |
+| macro leakage | 1.3 | 1.3 |
+| registers | 4.2 | 4.2 |
+| clock tree and gates | 1.8 | 1.6 |
+| logic | 2.2 | 2.2 |
+| total | 82.3 | 51.1 |
+
+Of the 11.8 mW left on the macro pins, 5.1 mW is the packet buffer's two read ports, whose enable stays
+high on every cycle while a committed packet waits (94% of frl_clk cycles in the workload); the line
+buffer's read ports are open on 24% of cycles and its write ports on 13%. Reading the packet buffer only
+when its pointer moves would save most of the 5.1 mW, and is left for a later release.
+
+The block has 24,365 placed standard cells, 3,516 taps and 10 macros, with 90 spare cells and 126
+of their tie cells counted apart, from 17,973 synthesised cells, against a first estimate of 47,000
+placed instances.
 
 ## What is open
 
-- The hand-off timing models miss flat timing of the routed block at 10 APB output sides: six holds at
-  SS (apb_prdata[4] reads 0.44 ps less slack, 0.06 ps beyond its derived tolerance of 0.38 ps) and four
-  setups at FF, against derived tolerances of 0.006 to 0.4 ps. Every other port agrees at SS, TT and FF.
-  The model writer's own table values lie 0.04 to 0.09 ps below flat timing on the early side and 0.13
-  to 0.42 ps above it on the late side, at the tables' own load points. A derate applied twice, the pin
-  capacitance counted twice and common path pessimism removal were each tested by a run and rejected,
-  and the cause was not found (runs/08-eco-1.rst). The same late deviation, up to 1.10 ps on `vid_ready`
-  and `pkt_tready`, lies inside the tolerance of the other outputs, whose interpolation allowance is
-  larger. The models are pessimistic on the failing sides. `make test_views` fails on them, so
-  `make signoff` ends with an error after every other step has passed, and the item stands in
-  signoff/pending as `views_port_models`.
+- The hand-off timing models miss flat timing of the routed block at six output sides: apb_prdata[16]
+  and apb_prdata[17] hold and `pkt_tready` and `vid_ready` setup at SS, and `pkt_tready` setup at TT and
+  FF, by up to 0.45 ps against derived tolerances of 0.29 to 0.38 ps. Every other port agrees at SS, TT
+  and FF. Release 1.1 had ten APB output sides of the same kind. A derate applied twice, the pin
+  capacitance counted twice and common path pessimism removal were each tested by a run on release 1.1
+  and rejected, and the cause was not found (runs/08-eco-1.rst). The models are pessimistic on the
+  failing sides. `make test_views` fails on them, so `make signoff` ends with an error after every other
+  step has passed, and the item stands in signoff/pending as `views_port_models`.
 - Three mutants survive that no port can show (tb/README.md).
-- The macros' clock pins arrive 26 to 40 ps after the flops at SS, where the plan allowed them early. This
-  costs the read path setup, which keeps +186.8 ps, and the write side hold, met with buffers at +25.1 ps.
-- The hand-off constraints give shift hold at SS 13.9 ps more slack than sign-off (+39.9 against
-  +26.0 ps), because each reads its own extraction and chooses its own reference register for the
-  scan inputs' budgets. Both are within the record tolerance of 20 ps.
-- The four-state and scan tests of the new register clock multiplexer use zero-delay cell models, so a
-  glitch from a change of `test_mode` while a clock runs is not simulated. The integration notes require
-  `test_mode` to change only with both clocks parked.
+- The packet buffer reads both its macros on every cycle while a committed packet waits, so its read
+  gates save only 6% of their edges (above).
+- The structure check finds no constant output on the spare cells' open pins and refuses an allow entry
+  that matches nothing, so the spare groups are listed in a comment of signoff/frltx.toml instead.
+- Spare flip-flops are plain flip-flops outside the scan chains, so a stage that a later change builds
+  from one is not scanned.
+- The macro gates' enables are not tested at speed by scan (the read that an at-speed enable decides is
+  captured by no flop), and the gates' glitch freedom rests on the timing of their enables. The toggle
+  check uses zero-delay models in functional mode only.
+- The flow repairs the input ports' hold in shift against a window 30 ps earlier than the constraints'
+  and puts a delay cell behind each scan input, because the flow's two-corner session picks another
+  reference register for the port budgets than sign-off does.
 - The whole 8K 4:2:0 frame of review case R2 and the pulse simulation with extracted delays of case S6
   run in `make signoff` (tests/frame, tests/occ_sdf), not in CI, since they take minutes and need the
   routed layout.
+
+## Release 2.0
+
+Release 2.0 is a new implementation from synthesis, not an ECO. Release 1.1's sign-off power report gave
+82.3 mW in the workload, 42.9 mW of it on the macros' clock pins, which draw energy on every edge
+whether the port is used or not. That report lifted the RTL freeze for this change (doc/plan.rst,
+Macro clock gating):
+
+- Each macro wrapper passes `wclk` and `rclk` through a `clock_gate` enabled by the port's own write
+  or read enable, with the test enable low. The placement stage sizes the 20 gates to ICGx5, the tree
+  stage stands each beside its macro's clock pin on the register tree and moves it up the tree until
+  its macro pin is no later than its domain's flops.
+- `clock_mux` is ECO 1's instantiated inverter and AO22, so release 2.0 keeps that fix.
+- Nine spare groups (two inverters, two NAND2, two NOR2, an AO22, an AOI22, a flip-flop on its domain's
+  tree and a buffer, inputs tied low) stand over the registers of the three domains, placed by query in
+  the placement stage.
+- The floorplan builds release 1.1's core, band and pins. `make release11` rebuilds release 1.1's
+  layout from its own commit into build/release11, to its DEF digest ad481ad8..., as the start of the
+  sign-off's frozen table, which keeps the outline, the pins and the pin order.
+
+| figure | release 1.1 | release 2.0 |
+| --- | --- | --- |
+| power in the workload | 82.3 mW | 51.1 mW |
+| macro pins' power, each line buffer / packet buffer macro | 4.29 / 4.29 mW | 0.84 / 2.52 mW |
+| insertion frl_clk / pix_clk at SS | 205.9 / 230.0 ps | 191.0 / 217.9 ps |
+| skew frl_clk / pix_clk at SS | 52.4 / 38.2 ps | 23.6 / 40.1 ps |
+| latest macro pin after the flops' mean, frl_clk / pix_clk at SS | 39.7 / 26.0 ps | 2.8 / -6.4 ps |
+| worst setup, func and capture / shift | +99.1 / +455.2 ps | +116.0 ps / +433.4 ps |
+| worst hold, func and capture / shift, FF | +23.1 / +10.3 ps | +21.9 ps / +16.3 ps |
+| clock gates, spare cells | 7, none | 27, 90 in 9 groups |
+| utilisation | 52.4% | 52.5% |
+
+Signed off: setup, hold, electrical limits, crossings, equivalence with the RTL, the frozen outline and
+pins, routing, DRC, LVS, IR drop, power with its goal, the bench with coverage and mutants, and the
+outline goal, by the sign-off command; insertion delay, skew, macro lateness, the gates' enables, SLVT
+share, utilisation, spare cells, the register clock's pulse width, the clock controllers' gates and
+pulses and the macro clock toggles by the project's own scripts.
+
+To rebuild release 2.0, run `make signoff` in a clone of 1314946 with the tools on PATH and the
+repository's history. It rebuilds release 1.1's layout from its commit in build/release11 (its own flow
+and ECO, with eight router threads), then release 2.0 from synthesis in build/flow, signs it off
+(signoff/frltx.toml), prints the power split and runs the own scripts on it. The views land in
+build/views: the GDS, the abstract, the Liberty models and SPEF of each corner, the netlist, the
+constraints of each mode and the pin order. The integration notes (doc/integration.rst) say how to use
+them.
 
 ## Release 1.1
 
@@ -89,7 +156,7 @@ Release 1.1 is commit 9af3af8. It is release 1.0's routed layout with ECO 1. Rel
 clock multiplexer was a behavioural select that synthesis merged with a shared `test_mode` inverter into
 one OA222, and the tree builder fed apb_clk to it from two leaves. In functional operation the register
 clock was the AND of two copies of apb_clk, narrowed by their skew, and the timer saw two clock paths
-into every APB register. The patch in eco/ builds the multiplexer from an instantiated INVx1 and AO22x1,
+into every APB register. The patch in eco/ of that commit builds the multiplexer from an instantiated INVx1 and AO22x1,
 with each clock on one pin and the inverted select private. The ECO stage (`make eco`) puts the two cells
 in the OA222's sites on release 1.0's routed database, removes the leaf buffer that fed only the OA222's
 second clock pin, and reroutes only the seven nets whose pins change.
@@ -114,17 +181,10 @@ outline goal and the ECO's goals, by the sign-off command; insertion delay, skew
 utilisation, the register clock's pulse width and the clock controller's gates and pulses by the
 project's own scripts.
 
-Open: the port-model residual of the view checks (signoff/pending, `views_port_models`) and the listed
-weaknesses above. The commits after 9af3af8 change the documents, the tools' notes and the bad-input
-cases of the measurement and scan tests, not the design, the flow or the sign-off configurations.
-
 To rebuild release 1.1, run `make signoff` in a clone of 9af3af8 with the tools on PATH. It rebuilds
 release 1.0 from synthesis in build/flow, then the ECO in build/eco, signs off both
-(signoff/frltx.toml and signoff/frltx_eco.toml) and runs the own scripts on the ECO layout. The views
-land in build/views: the GDS, the abstract, the Liberty models and SPEF of each corner, the netlist, the
-constraints of each mode and the pin order. The integration notes (doc/integration.rst) say how to use
-them. Release 1.0's layout alone is `make gds`, and its views are
-`make views LAYOUT=build/flow VIEWS=build/views_1.0`.
+(signoff/frltx.toml and signoff/frltx_eco.toml of that commit) and runs the own scripts on the ECO
+layout. Release 2.0's `make release11` builds only its layout, to the same DEF.
 
 ## Release 1.0
 
@@ -132,23 +192,22 @@ Release 1.0 is commit d8ad515. Rebuilt from a fresh clone by `make signoff` (29 
 cores), it gives SIGNOFF PASS with 29 checks, and `signoff run signoff/frltx.toml --release` gives
 SIGNOFF PASS with 29 checks, lock, goals and record included (runs/07-release.rst). Its RTL and flow
 scripts are unchanged in release 1.1, and release 1.1's `make signoff` rebuilds its layout to the same
-DEF and signs it off again.
+DEF and signs it off again. To rebuild it, run `make signoff` in a clone of d8ad515.
 
 ## Using it
 
-`make signoff` rebuilds release 1.0's layout from synthesis, the ECO on it and the hand-off views of the
-ECO layout (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the pin
-order, in build/views), signs off both layouts, and runs the checks of the views (`make test_views`),
-the project's own measurements (`make measure`), the limiting paths (`make paths`) and the own tests
-that need the routed layout, the ECO's among them (`make tests_eco`). `make probe_writer` repeats the
-port-model writer's derate run. `LAYOUT=build/flow` points the views, measurements and tests at release
-1.0's layout instead.
+`make signoff` rebuilds release 1.1's layout from its commit, release 2.0's layout from synthesis and its
+hand-off views (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the
+pin order, in build/views), signs release 2.0 off, prints the power split (`make power_split`), and runs
+the checks of the views (`make test_views`), the project's own measurements (`make measure`), the limiting
+paths (`make paths`) and the own tests that need the routed layout (`make test_measure`,
+`make test_scan_final`, `make test_macro_clocks`, `make test_occ_sdf`, `make test_frame`).
+`make probe_writer` repeats the port-model writer's derate run.
 
 The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks, the
-lock, design and bench checks of the patched RTL, the flow from synthesis through detailed placement,
-equivalence of the placed netlist with the RTL, early sign-off of the placed design in all three modes,
-the floorplan check and the project's own tests, with the four-state check of the patched RTL. `.ci/run`
-installs what it needs and calls it.
+flow from synthesis through detailed placement, equivalence of the placed netlist with the RTL, early
+sign-off of the placed design in all three modes, the floorplan check and the project's own tests.
+`.ci/run` installs what it needs and calls it.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off), the synthesis tool, the router,
 the simulator and the equivalence checker named in [tools/README.rst](tools/README.rst), Verilator for
@@ -157,12 +216,11 @@ ASAP7 kit. `build/` holds every result and is rebuilt from the committed files.
 
 | folder | contents |
 | --- | --- |
-| rtl/, models/ | the RTL, and simulation models of the SRAM macros and two kit clock cells |
-| eco/ | ECO 1's patch to the RTL and models of its two kit cells |
+| rtl/, models/ | the RTL, and simulation models of the SRAM macros and of the kit's clock cells that the RTL instantiates |
 | model/, tb/ | the reference model and the top-level bench |
-| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check, measurements, views, ECO stage, whole frame |
+| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check, measurements, views, macro clock toggles, whole frame |
 | constraints/ | one SDC for each mode |
 | flow/, scripts/, tools/ | the layout flow by stage, checks and pictures, and everything that names a tool |
-| signoff/ | the sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| signoff/ | the sign-off configuration, the locked limits and the open items (pending) |
 | doc/ | the plan, the interface, the integration notes and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
