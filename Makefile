@@ -387,7 +387,7 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame test_read_enable
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -420,7 +420,12 @@ test_frame:
 	@echo "tests: whole frame on the bench"
 	tests/frame/run build/tests/frame
 
-tests: test_check_floorplan test_occ test_latency test_xcheck
+# Packet buffer read enable against the characters that the mapper uses
+test_read_enable:
+	@echo "tests: packet buffer read enable"
+	SIMULATOR="$(SIMULATE)" tests/read_enable/run $(TESTS)/read_enable
+
+tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable
 
 # Own measurements on bad layouts
 # These need the routed block, so they run with the sign-off and not in CI.

@@ -556,8 +556,10 @@ accesses the port.
      - once for each 64-bit beat (0.3% of pix_clk cycles)
    * - packet buffer macro *i*, ``u_rclk_gate``
      - frl_clk
-     - ``read_enable``, a committed packet not yet read out
-     - on every cycle while a committed packet waits, in both macros (94% of frl_clk cycles)
+     - ``read_enable``: a committed word waits at the next read position, and the mapper moves the
+       pointer or no packet is ready (from release 2.1, below)
+     - in release 2.0 on every cycle while a committed packet waited, in both macros (94% of frl_clk
+       cycles); from release 2.1 in about 0.6% of them
 
 The gate's enable is the same signal as the macro's own ``wen_in`` or ``ren_in``, which stays connected.
 The gate's latch is transparent while the clock is low and holds the enable through the high phase, so
@@ -586,6 +588,107 @@ buffer. Where the estimate puts a macro pin more than 10 ps after the mean of it
 gate moves up the tree one level at a time, at most three levels, and a gate that would reach the root
 net goes on a buffer of its own beside the root instead, so that the wire into the macro band does not
 load the clock controller's output. Nets that feed buffers and gates take the trunk rule after the moves.
+
+Packet buffer read enable
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's workload run (tests/macro_clocks) counted 17,669 read edges on each packet buffer macro in
+18,735 frl_clk cycles, against 28 writes a macro, and sign-off's power report put 2.52 mW in each of the
+two macros, 2.5 mW of it on ``rclk``: 5.0 mW of the 11.8 mW left on the macro pins. ``read_enable`` was
+high on every cycle in which a committed word waited at the next read position, so between data islands
+both macros read the same two rows again on every cycle. The RTL freeze is lifted for this change alone,
+on the grounds of that report. Release 2.1 reads only when the rows that the mapper will use, or their
+contents, may have changed since the last read, and builds the change as a metal-only ECO on release
+2.0's layout with its spare cells.
+
+Notation, per frl_clk cycle *n*: ``P(n)`` is ``pointer``, ``Q(n)`` is ``pointer_next`` = ``P(n)`` plus
+``rd_count`` when ``rd_valid``, ``C(n)`` is ``committed_packets``, ``R(n)`` is the ``pkt_ready``
+register, ``E(n)`` the ``read_enable`` register, and ``avail(n)`` is ``{C(n), 2'd0} != Q(n)[9:2]``, a
+committed word waits at word ``Q(n)[8:2]``. At the end of cycle *n* both macros read when ``E(n)`` is
+high, at the rows that ``read_row`` holds, which are those of word ``Q(n-1)[8:2]`` and the word after it
+(the look-ahead word, in the other macro). The enable is
+
+* release 2.0: ``E(n+1) = avail(n)``, cleared by the frl reset;
+* release 2.1: ``E(n+1) = avail(n) and (rd_valid(n) or not R(n))``, cleared by the frl reset.
+
+``R(n)`` is low while no packet lies past the one that the pointer is inside: after an frl reset, during
+a flush and in the cycle after it, while the buffer is empty, and while the pointer waits in the last
+word of a packet whose next packet is not yet committed, whose first word is the look-ahead word. In
+those cycles release 2.1 reads on every cycle that release 2.0 did. Otherwise it reads only in the cycle
+after the mapper's request has moved the pointer. A mapper request in cycle *d* (``rd_valid`` high)
+takes the characters of the read at the end of cycle *d*, from rows of ``Q(d-1)``, through ``rd_chars``
+in cycle *d* + 2; the character positions that it uses lie in ``[P(d), P(d) + rd_count)``, which are in
+the two rows read, and belong to committed packets, since the mapper starts an island only on
+``pkt_ready``.
+
+Why every read whose data the mapper uses returns the same data as in release 2.0. Take a request in
+cycle *d* at which release 2.1 does not read but release 2.0 does, so ``avail(d-1)`` is high,
+``rd_valid(d-1)`` low and ``R(d-1)`` high, and let *m* < *d* be the last cycle at whose end release 2.1
+read.
+
+* The rows are the same. The rows change from cycle *n* - 1 to *n* only when the pointer moves in cycle
+  *n* (``rd_valid(n)``) or a flush or reset cleared it at the end of *n* - 1. A move with ``avail(n)``
+  high sets ``E(n+1)``. A move onto the committed end of the buffer (``avail(n)`` low) leaves the
+  pointer on a packet boundary equal to ``C``; a waiting word then needs a new commit, and in the first
+  cycle *c* in which ``C(c)`` differs ``R(c)`` is still low (it compares ``C(c-1)`` with that packet),
+  so ``E(c+1)`` is set. A flush or reset clears ``R`` at the same edge as the pointer, so the cycle after
+  it sets the enable whenever a word waits. Each case gives a read after *m*, so none happened between
+  *m* and *d*.
+* The words were committed at the last read. A word that the request uses and that was not committed
+  at the end of *m* is the look-ahead word (the pointer's own word is in the packet that the pointer is
+  inside, which is committed whenever ``avail`` is high). While it is not committed the pointer is in
+  the last word of its packet and ``R`` is low, so release 2.1 reads on every cycle, and the commit
+  keeps ``R`` low for one more cycle, which gives a read after the commit was seen. ``C`` counts only
+  packets whose words were written before their commit crossed from the pix side, as in release 2.0.
+* The words were not written since. The writer writes only beyond the released pointer, which lags
+  ``pointer``, so it never writes the pointer's word or the word after it until the pointer has moved
+  past them; a flush or reset that restarts the writer clears the reader's pointer and ``R`` first.
+
+Hence the macro's held output at cycle *d* is what release 2.0's read returns, for every character that
+the mapper uses, and the block's ports behave cycle for cycle as in release 2.0. Characters that the
+mapper does not use may differ: after the pointer stops on a word whose look-ahead word is committed,
+release 2.0 read the look-ahead word again on every cycle, and a write to the look-ahead word before its
+commit (when it is the next packet's first word) showed in release 2.0's ``rd_chars`` and does not in
+release 2.1's until the commit. ``rd_chars`` is an internal bus; only the mapper reads it.
+
+Reset and test. ``E`` is cleared by the synchronised frl reset, as before, so it is known from the first
+edge of the reset; ``rd_valid`` and ``pkt_ready`` are reset registers as well, and the enable stays a
+single register of frl_clk, so it reaches its two gates within a cycle. The register keeps its scan
+flop and its place in its chain, and the two spare cells become part of its next-state logic, so scan
+capture tests them like other logic. In shift the enable follows the chain, as before.
+
+The ECO. The next-state logic changes from ``avail and not reset``, which one AOI21 drives into the
+flop's D pin, to that signal AND (``rd_valid`` OR NOT ``pkt_ready``). The netlist holds ``pkt_ready``
+and ``rd_valid`` only as the inverted outputs of their scan flops (``QN``), so the change is one AO22,
+Y = (A1 and A2) or (B1 and B2), with A1 and B1 on the AOI21's output, A2 on ``rd_valid`` from an
+inverter of ``pkt_req_valid``'s QN, and B2 on ``pkt_ready``'s QN, and Y on the flop's D. Both cells come
+from the spare group nearest the flop (the AO22 joins two nets at the flop and its output drives it;
+the inverter joins the AO22 and ``pkt_req_valid``'s QN net, which already runs to the pointer logic
+beside the flop); the script finds the group by query, takes the cells off their tie net and checks
+that they are free. No cell is added, removed, moved or resized, and the fill stays. The nets whose
+pins change, which are the only ones routed again, are six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - change
+   * - the AOI21's output (``avail and not reset``)
+     - leaves the flop's D pin, drives A1 and B1 of the spare AO22
+   * - new, the spare AO22's output
+     - drives the flop's D pin
+   * - ``pkt_req_valid``'s QN
+     - also drives the spare inverter's input
+   * - new, the spare inverter's output (``rd_valid``)
+     - drives the AO22's A2
+   * - ``pkt_ready``'s QN
+     - also drives the AO22's B2, from about 75 um east
+   * - the spare group's tie net
+     - loses the five inputs of the two cells
+
+In the RTL the change is the one line of ``read_enable``'s next state, so that sign-off's equivalence
+checks prove the ECO layout against it. In release 2.0's workload that enable reads 105 times in
+18,735 cycles (an RTL run of the bench's workload test), against 17,669.
 
 The formatter already gates three of its own register banks, its accumulator among them. No other
 bank is gated: the largest other bank with an enable, the line buffer's word register (256 flops),
