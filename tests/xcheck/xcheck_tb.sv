@@ -36,6 +36,24 @@ module xcheck_tb;
   always #0.5 frl_clk = ~frl_clk;
   always #0.84175 pix_clk = ~pix_clk;
 
+  // Probe the register clock and the read enable
+  // The flat netlist keeps the register clock mux and the read enable flop as cells under their RTL
+  // instance names. The flop stores the complement, so its QN is inverted back. The netlist's
+  // scan_out bits come from the last flop of each chain, and those need no reset, so scan_out is
+  // checked on the RTL only, where it is tied low.
+  logic register_clock;
+  logic read_enable;
+`ifdef XCHECK_NETLIST
+  assign register_clock = dut.\u_apb_clk_mux.u_mux .Y;
+  assign read_enable = ~dut.\u_packet_buffer.read_enable$_SDFF_PP0_ .QN;
+  localparam bit SCAN_OUT_CHECKED = 0;
+`else
+  assign register_clock = dut.apb_tree;
+  assign read_enable = dut.u_packet_buffer.read_enable;
+  localparam bit SCAN_OUT_CHECKED = 1;
+`endif
+  localparam int READ_ENABLE_CYCLE = 1;
+
   // Gate the bus and scan clocks for the register clock check
   logic apb_running = 1;
   logic scan_running = 0;
@@ -46,15 +64,51 @@ module xcheck_tb;
   logic counting = 0;
   int tree_edges;
   int source_edges;
-  always @(posedge dut.apb_tree) if (counting) tree_edges++;
+  always @(posedge register_clock) if (counting) tree_edges++;
   always @(posedge apb_clk) if (counting && !test_mode) source_edges++;
   always @(posedge scan_clk) if (counting && test_mode) source_edges++;
+
+  // Count frl_clk cycles from the reset on
+  // Cycle n is the time after the nth rising frl_clk edge since the resets were asserted.
+  logic resets_asserted = 0;
+  int frl_cycle = 0;
+  int read_enable_first = 0;
+  int read_enable_unknown = 0;
+  always @(posedge frl_clk) if (resets_asserted) frl_cycle++;
+
+  // Note an unknown read enable once it must be known
+  task automatic read_enable_fault(string how);
+    if (read_enable_unknown == 0)
+      $display("FAIL read enable: %b %s in frl_clk cycle %0d, known from cycle %0d required", read_enable,
+               how, frl_cycle, READ_ENABLE_CYCLE);
+    read_enable_unknown++;
+  endtask
+
+  // Sample the read enable in the middle of every cycle
+  always @(negedge frl_clk)
+    if (frl_cycle > 0) begin
+      if ($isunknown(read_enable)) begin
+        if (frl_cycle >= READ_ENABLE_CYCLE)
+          read_enable_fault("sampled");
+      end
+      else if (read_enable_first == 0) begin
+        read_enable_first = frl_cycle;
+        $display("xcheck: read enable first known in frl_clk cycle %0d of the reset, at %b", frl_cycle,
+                 read_enable);
+      end
+    end
+
+  // Catch an unknown read enable between the samples
+  always @(read_enable)
+    if (frl_cycle >= READ_ENABLE_CYCLE && $isunknown(read_enable))
+      read_enable_fault("on a change");
 
   // compare every control output with a known value
   task automatic check(string when, bit in_reset, bit clocked = 1);
     logic [6:0] control;
     control = {vid_ready, pkt_tready, apb_pready, phy_lane_en};
-    if ($isunknown(control) || (clocked && ($isunknown(apb_pslverr) || $isunknown(phy_data))) || $isunknown(scan_out)) begin
+    if ($isunknown(control) || (clocked && ($isunknown(apb_pslverr) || $isunknown(phy_data)))
+        || (SCAN_OUT_CHECKED && $isunknown(scan_out))) begin
       $display("FAIL %s: unknown output, control %b pslverr %b", when, control, apb_pslverr);
       failures++;
     end
@@ -66,8 +120,8 @@ module xcheck_tb;
       $display("FAIL %s: phy_data %h with the link disabled", when, phy_data);
       failures++;
     end
-    if ($isunknown(dut.apb_tree)) begin
-      $display("FAIL %s: register clock %b", when, dut.apb_tree);
+    if ($isunknown(register_clock)) begin
+      $display("FAIL %s: register clock %b", when, register_clock);
       failures++;
     end
   endtask
@@ -86,9 +140,9 @@ module xcheck_tb;
     repeat (int'(span / 0.5)) begin
       source = test_mode ? scan_clk : apb_clk;
       samples++;
-      if (dut.apb_tree !== source) begin
+      if (register_clock !== source) begin
         if (wrong == 0)
-          $display("FAIL register clock, %s: %b at %0.1f ns, selected clock %b", when, dut.apb_tree,
+          $display("FAIL register clock, %s: %b at %0.1f ns, selected clock %b", when, register_clock,
                    $realtime, source);
         wrong++;
       end
@@ -125,11 +179,14 @@ module xcheck_tb;
   endtask
 
   initial begin
+    if (!SCAN_OUT_CHECKED)
+      $display("xcheck: scan_out not checked, it comes from the chains' last flops");
     $display("xcheck: resets asserted before the first clock edge");
     #0.1;
     frl_rst_n = 0;
     pix_rst_n = 0;
     apb_rst_n = 0;
+    resets_asserted = 1;
     #0.2;
     check("during reset before any clock edge", 1, 0);
     #50;
@@ -153,6 +210,12 @@ module xcheck_tb;
     follow("apb_clk selected, scan_clk parked low", 40);
     scan_clk = 1;
     follow("apb_clk selected, scan_clk parked high", 40);
+
+    // Leave test mode out of the netlist run
+    // The scan controls stay at 0 there, so only the functional select is followed.
+`ifdef XCHECK_NETLIST
+    $display("xcheck: register clock in test mode not checked, the netlist run holds test_mode at 0");
+`else
     select_clock(1);
 
     $display("xcheck: register clock in test mode");
@@ -168,6 +231,25 @@ module xcheck_tb;
     $display("xcheck: register clock back in the functional mode");
     apb_running = 1;
     follow("apb_clk selected again", 40);
+`endif
+
+    // Judge the read enable over the whole run
+    if (read_enable_first == 0) begin
+      $display("FAIL read enable: never known in %0d frl_clk cycles", frl_cycle);
+      failures++;
+    end
+    else if (read_enable_unknown != 0) begin
+      $display("FAIL read enable: unknown %0d times from frl_clk cycle %0d on", read_enable_unknown,
+               READ_ENABLE_CYCLE);
+      failures++;
+    end
+    else begin
+      $display("xcheck: read enable known from frl_clk cycle %0d through cycle %0d", read_enable_first,
+               frl_cycle);
+    end
+
+    if (!SCAN_OUT_CHECKED)
+      $display("xcheck: scan_out at the end %b", scan_out);
 
     if (failures == 0)
       $display("XCHECK PASS");
