@@ -17,11 +17,14 @@ SIGNOFF := signoff/frltx.toml
 TESTS := build/tests
 
 # Hand-off layout
-LAYOUT := $(FLOW)
-LAYOUT_SIGNOFF := $(SIGNOFF)
+# Release 2.1 is ECO 2 on release 2.0's routed database, so the views, the own measurements and the
+# tests of the routed block read the ECO's layout. LAYOUT=build/flow gives a new implementation of
+# the current RTL from synthesis, which is not the release.
+LAYOUT := build/eco
+LAYOUT_SIGNOFF := signoff/frltx_21.toml
 
-.PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds views measure paths probe_writer signoff \
+.PHONY: release11 release20 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+	cts repair route fill final gds eco eco_gds views measure paths probe_writer signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
@@ -211,6 +214,70 @@ $(R11)/11_final.def:
 
 release11: $(R11)/11_final.def
 
+# Release 2.0's layout, rebuilt from its own commit
+# Release 2.1 is a metal-only ECO on release 2.0's routed database, and its sign-off compares the two
+# layouts. The release commit is unpacked and built in its own folder, as release 1.1's is, and must
+# give its published DEF digest.
+RELEASE_20 := 13149467e81ebdd7a3d87b401bbc8e7b33169c29
+RELEASE_20_DIGEST := 54874c7a1dbd0d11822536d5a78c46be89b77c46e313548c05237d9a5f76ae10
+R20 := build/release20
+
+$(R20)/11_final.def:
+	@echo "release 2.0: building the layout of $(RELEASE_20)"
+	@rm -rf $(R20)/src $(R20)/build
+	@mkdir -p $(R20)/src $(R20)/build
+	git archive $(RELEASE_20) | tar -x -C $(R20)/src
+	@ln -s ../build $(R20)/src/build
+	$(MAKE) --no-print-directory -C $(R20)/src final CORES=$(CORES)
+	@echo "$(RELEASE_20_DIGEST)  $(R20)/build/flow/11_final.def" | sha256sum -c --quiet \
+	|| { echo "release 2.0: the rebuilt DEF differs from the release's digest"; exit 1; }
+	cp $(R20)/build/flow/11_final.odb $(R20)/11_final.odb
+	cp $(R20)/build/flow/11_final.def $@
+	@echo "release 2.0: layout rebuilt to its digest"
+
+$(R20)/11_final.odb: $(R20)/11_final.def
+
+release20: $(R20)/11_final.def
+
+# ECO 2: the packet buffer's read enable
+# Release 2.1 starts from release 2.0's routed database and builds the changed read enable from
+# spare cells. Only the nets whose pins change are routed again.
+ECO := build/eco
+
+$(ECO)/0_start.odb: $(R20)/11_final.odb
+	@mkdir -p $(ECO)
+	cp $< $@
+
+$(ECO)/11_final.sum: $(ECO)/0_start.odb FORCE
+	$(call stamp,$@,$< flow/eco.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
+
+$(ECO)/11_final.odb: $(ECO)/11_final.sum
+	@mkdir -p $(ECO)/logs
+	@echo "eco: ECO stage started"
+	@start=$$(date +%s); \
+	FLOW_STAGE=eco FLOW_BUILD=$(ECO) FLOW_SDC=$(SDC) \
+	$(ROUTE) $(ROUTE_STAGE) > $(ECO)/logs/eco.log 2>&1 \
+	|| { tail -40 $(ECO)/logs/eco.log; echo "eco: ECO stage FAILED, see $(ECO)/logs/eco.log"; exit 1; }; \
+	grep -E "^eco: (uses|spare|unrouted|[0-9]+ violations)" $(ECO)/logs/eco.log; \
+	echo "eco: ECO stage done in $$(( $$(date +%s) - start )) s"
+
+$(ECO)/11_final.def $(ECO)/11_final.v: $(ECO)/11_final.odb
+
+eco: $(ECO)/11_final.odb
+
+$(ECO)/11_final_gds.sum: $(ECO)/11_final.def FORCE
+	$(call stamp,$@,$< flow/gds.py)
+
+$(ECO)/11_final.gds: $(ECO)/11_final_gds.sum
+	@echo "eco: GDS merge started"
+	@start=$$(date +%s); \
+	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(ECO)/11_final.def -rd gds_file=$@ \
+	-rd allow_empty=fakeregfile > $(ECO)/logs/gds.log 2>&1 \
+	|| { tail -20 $(ECO)/logs/gds.log; echo "eco: GDS merge FAILED"; exit 1; }; \
+	echo "eco: GDS merge done in $$(( $$(date +%s) - start )) s"
+
+eco_gds: $(ECO)/11_final.gds
+
 # Hand-off views
 # Each corner's timing view and SPEF come from a session that reads that corner alone, and each
 # mode's constraints from a session at the slow corner, as sign-off reads them.
@@ -319,13 +386,14 @@ probe_writer: views
 	done
 
 # Sign-off of the release
-# Release 1.1's layout is rebuilt first, since the sign-off compares the outline and pins with it.
-# The own measurements and tests then run on the routed block, and follow even when a step fails,
-# so that one run gives every figure.
-signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
-	@sha256sum $(R11)/11_final.def $(FLOW)/11_final.def | sed 's/^/signoff: layout digest /'
+# Release 2.0's layout is rebuilt first, since the ECO starts from it and the sign-off compares the
+# two layouts. The changed RTL is synthesised for the equivalence checks. The own measurements and
+# tests then run on the ECO layout, and follow even when a step fails, so that one run gives every
+# figure.
+signoff: $(R20)/11_final.def $(FLOW)/synth/frltx.v $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
+	@sha256sum $(R20)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(LAYOUT_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory power_split || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
@@ -334,6 +402,7 @@ signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 	$(MAKE) --no-print-directory tests || status=1; \
 	$(MAKE) --no-print-directory test_scan_final || status=1; \
 	$(MAKE) --no-print-directory test_macro_clocks || status=1; \
+	$(MAKE) --no-print-directory test_xcheck_final || status=1; \
 	$(MAKE) --no-print-directory test_occ_sdf || status=1; \
 	$(MAKE) --no-print-directory test_frame || status=1; \
 	exit $$status
@@ -342,7 +411,7 @@ signoff: $(R11)/11_final.def $(FLOW)/11_final.def $(FLOW)/11_final.gds views
 .PHONY: power_split
 
 power_split:
-	@python3 scripts/power_split.py build/signoff/$(basename $(notdir $(SIGNOFF)))/power/instances.tsv
+	@python3 scripts/power_split.py build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/power/instances.tsv
 
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/equivalence.sum: $(FLOW)/6_place_detail.v FORCE
@@ -407,7 +476,14 @@ test_latency:
 # Four-state reset check
 test_xcheck:
 	@echo "tests: four-state reset check"
-	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck rtl none
+
+# Four-state reset check on the RTL and the routed netlist
+.PHONY: test_xcheck_final
+
+test_xcheck_final: $(LAYOUT)/11_final.v
+	@echo "tests: four-state reset check on the RTL and the routed netlist"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(TESTS)/xcheck_final rtl $(LAYOUT)/11_final.v
 
 # Scan shift and capture through every chain of the placed netlist
 test_scan: $(FLOW)/6_place_detail.v
@@ -433,7 +509,8 @@ tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable
 
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
-	ROUTER="$(ROUTE_CHECK)" MEASURE_FOLDER=$(MEASURE) tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
+	ROUTER="$(ROUTE_CHECK)" MEASURE_FOLDER=$(MEASURE) SIGNOFF_POWER=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/power/instances.tsv \
+	tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
 
 # Clock controller pulses on the routed netlist
 # The routed block and its parasitics are not built in CI, so this runs with the sign-off.

@@ -43,6 +43,9 @@ set kinds [dict create]
 set spares 0
 set spare_ties 0
 set spare_groups [dict create]
+set spares_free [dict create]
+set spares_used [dict create]
+set used_spares {}
 set loose {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -54,16 +57,37 @@ foreach inst [$block getInsts] {
     set name [$master getName]
 
     # Count spare cells apart
-    # Every input of a spare must come from a tie cell, but for the flip-flop's clock, which must
-    # share a leaf of its domain's tree with working flops behind the clock controller.
+    # Every input of a free spare must come from a tie cell, but for the flip-flop's clock, which
+    # must share a leaf of its domain's tree with working flops behind the clock controller. A spare
+    # that an ECO uses drives logic, and none of its inputs may still be tied or open.
     if {[regexp {^spare_([a-z]+_clk)_([0-9]+)_} [$inst getName] -> domain group]} {
-        if {[string match TIE* $name]} {
-            incr spare_ties
-        } else {
-            incr spares
-        }
         set cell_area [expr {$cell_area + $area}]
         dict set spare_groups "$domain $group" 1
+        if {[string match TIE* $name]} {
+            incr spare_ties
+            continue
+        }
+        incr spares
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set used 1
+            }
+        }
+        if {$used} {
+            lappend used_spares "[$inst getName] ($name)"
+            dict incr spares_used "$domain $group"
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
+                    || [string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+                    lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            continue
+        }
+        dict incr spares_free "$domain $group"
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
@@ -137,8 +161,15 @@ set domains [lsort -unique [lmap key [dict keys $spare_groups] {lindex $key 0}]]
 puts [format "cell_figures: %d spare cells and %d tie cells in %d groups (%s), not counted above" \
     $spares $spare_ties [dict size $spare_groups] [join [lmap domain $domains {format "%s %d" $domain \
     [llength [lsearch -all [lmap key [dict keys $spare_groups] {lindex $key 0}] $domain]]}] ", "]]
+foreach key [lsort [dict keys $spare_groups]] {
+    set free [expr {[dict exists $spares_free $key] ? [dict get $spares_free $key] : 0}]
+    set taken [expr {[dict exists $spares_used $key] ? [dict get $spares_used $key] : 0}]
+    puts [format "cell_figures: spare group %s %d: %d free, %d in use" [lindex $key 0] [lindex $key 1] $free $taken]
+}
+puts "cell_figures: [llength $used_spares] spares in use: [join $used_spares {, }]"
 verdict spares [expr {$domains eq {apb_clk frl_clk pix_clk} && ![llength $loose]}] \
-    [format "groups in %s, %d spare inputs neither tied low nor clocked %s" [join $domains ", "] [llength $loose] [lrange $loose 0 4]]
+    [format "groups in %s, %d spare inputs neither tied low nor clocked, or tied on a spare in use %s" \
+    [join $domains ", "] [llength $loose] [lrange $loose 0 4]]
 
 # Check the outline
 set core [$block getCoreArea]

@@ -103,7 +103,8 @@ foreach corner $corners {
 
 # Cells and outline
 lappend out "" "Cells and outline"
-read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, } {^[0-9]+ spare cells and [0-9]+ tie cells in } {^cells by kind: }} \
+read_log $folder/cells.log cell_figures {{^[0-9]+ cells, [0-9]+ SLVT, } {^[0-9]+ spare cells and [0-9]+ tie cells in } {^cells by kind: }
+    {^spare group [a-z]+_clk [0-9]+: [0-9]+ free, [0-9]+ in use$} {^[0-9]+ spares in use}} \
     {slvt_share spares aspect utilisation}
 
 # Clock controller gates
