@@ -346,3 +346,102 @@ short netlist simulations. Rows with severity none are cases that were worked an
      - none
      - The gate's latch holds the enable through the high phase.
      - none beyond the timing of each enable; glitches are not simulated
+
+Release 2.1 review
+------------------
+
+The plan of the packet buffer's read enable was reviewed against the requirements before the ECO was
+signed off. Cases were worked on the RTL and on the ECO netlist: the bench's twelve tests with release
+2.0's and release 2.1's RTL and netlists side by side (port traces equal in all twelve), a second pair
+of macros on release 2.0's enable inside the block (none of 8,604 used characters differed), the same
+with synchroniser bits resolving a cycle late at random, and 40 seeds of tests/read_enable. A
+synchroniser that resolves more than a cycle late and the stuck-at coverage of stored patterns were
+reasoned about only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The argument missed its simplest step: the block's mapper opens every island with a request of
+       zero characters and keeps ``rd_valid`` high to the island's end, so every read that it uses is
+       made as in release 2.0.
+     - minor
+     - The plan says so first and gives the ``pkt_ready`` term's purpose (a reader that opens with
+       characters) and its cost, 9 reads in the workload.
+     - tests/read_enable, both request styles, and four bad enables that must fail
+   * - P2
+     - The plan's case of a pointer waiting in the last word of a packet does not arise with the
+       block's mapper, which never leaves the pointer inside a packet between islands.
+     - minor
+     - The plan says which cases apply only to other readers.
+     - tests/read_enable, second request style
+   * - P3
+     - The note that unused characters may differ read as if it applied to the block.
+     - minor
+     - Worded for a reader that lets the pointer wait inside a packet.
+     - none needed
+   * - P4
+     - The claim holds in the functional mode only. In a scan capture the enable flop captures the new
+       next state.
+     - minor
+     - The plan says that patterns and expected responses come from release 2.1's netlist.
+     - scan through every chain of the ECO netlist (tests/scan)
+   * - P5
+     - The plan did not name the spare group or give the added wire: the AO22 of ``spare_pix_clk_1``
+       (the group's only one) adds 118 um, and ``pkt_ready``'s QN net grows from 3 to 96 um.
+     - minor
+     - The plan names the group; the ECO stage records each spare and its wire, and the run record
+       gives the enable's slack.
+     - the ECO stage's report, make measure
+   * - P6
+     - The plan counted six rerouted nets, but repair had given four of the AO22's inputs a tie cell
+       of their own, so ten nets change.
+     - minor
+     - The plan lists ten nets, and the sign-off goal is at most 10.
+     - sign-off's frozen check and its nets_rerouted figure
+   * - P7
+     - The bench never takes the pointer past 672 characters, so the wraps of the 64 rows and of the
+       1,024-character pointer are not tested at block level.
+     - minor
+     - None in the bench, which is locked.
+     - tests/read_enable, four laps of the rows
+   * - P8
+     - The figure of the packet buffer's read ports was given as 5.1 mW in one place and 5.0 mW in
+       another, and the gate table said the mapper moves the pointer where a valid request is meant.
+     - minor
+     - Both corrected.
+     - none needed
+   * - P9
+     - The RTL comment repeated the plan's list of cases.
+     - minor
+     - Cut to two lines.
+     - none needed
+   * - P10
+     - First read after a packet commits into an empty buffer; a look-ahead word committed while the
+       pointer waits before it; back-to-back islands; a flush with ``rd_valid`` low and high; an frl
+       reset alone and a pix reset alone; every ``rd_shift`` value; the count cleared from the pix
+       side in the cycle an island starts.
+     - none
+     - Each worked cycle by cycle: the commit is seen while ``pkt_ready`` is still low, which gives a
+       read after the words were written, and a flush or reset clears ``pkt_ready`` with the pointer.
+       A used lane's window index lies in [offset, offset + count - 1], at most 6.
+     - tests/read_enable, directed cases; the bench
+   * - P11
+     - The first cycles after reset and power-up.
+     - none
+     - ``read_enable``, ``rd_valid`` and ``pkt_ready`` are reset registers. The count can be unknown
+       after an frl reset only while the flush holds ``pkt_ready`` low, when both releases' enables
+       are equal.
+     - the four-state check on the RTL and on the ECO netlist (tests/xcheck)
+   * - P12
+     - Scan shift and capture with the two spare cells in the enable's logic.
+     - none
+     - Shift is unchanged, and in capture every stuck-at fault of the AO22 and the inverter can be set
+       and seen at the enable flop.
+     - scan through every chain of the ECO netlist (tests/scan)

@@ -556,8 +556,8 @@ accesses the port.
      - once for each 64-bit beat (0.3% of pix_clk cycles)
    * - packet buffer macro *i*, ``u_rclk_gate``
      - frl_clk
-     - ``read_enable``: a committed word waits at the next read position, and the mapper moves the
-       pointer or no packet is ready (from release 2.1, below)
+     - ``read_enable``: a committed word waits at the next read position, and the mapper's request is
+       valid or no packet is ready (from release 2.1, below)
      - in release 2.0 on every cycle while a committed packet waited, in both macros (94% of frl_clk
        cycles); from release 2.1 in about 0.6% of them
 
@@ -614,8 +614,12 @@ high, at the rows that ``read_row`` holds, which are those of word ``Q(n-1)[8:2]
 ``R(n)`` is low while no packet lies past the one that the pointer is inside: after an frl reset, during
 a flush and in the cycle after it, while the buffer is empty, and while the pointer waits in the last
 word of a packet whose next packet is not yet committed, whose first word is the look-ahead word. In
-those cycles release 2.1 reads on every cycle that release 2.0 did. Otherwise it reads only in the cycle
-after the mapper's request has moved the pointer. A mapper request in cycle *d* (``rd_valid`` high)
+those cycles release 2.1 reads on every cycle that release 2.0 did. Otherwise it reads only after a
+valid request. The block's mapper opens every data island with a request of zero characters and keeps
+``rd_valid`` high to the island's end, so every read whose data it uses is made exactly as in release
+2.0, and the pointer never waits inside a packet between islands. The ``pkt_ready`` term keeps the
+result for a reader that opens an island with characters in its first request (the second request
+style of tests/read_enable), at a cost of 9 reads in the workload. A mapper request in cycle *d* (``rd_valid`` high)
 takes the characters of the read at the end of cycle *d*, from rows of ``Q(d-1)``, through ``rd_chars``
 in cycle *d* + 2; the character positions that it uses lie in ``[P(d), P(d) + rd_count)``, which are in
 the two rows read, and belong to committed packets, since the mapper starts an island only on
@@ -645,11 +649,12 @@ read.
   past them; a flush or reset that restarts the writer clears the reader's pointer and ``R`` first.
 
 Hence the macro's held output at cycle *d* is what release 2.0's read returns, for every character that
-the mapper uses, and the block's ports behave cycle for cycle as in release 2.0. Characters that the
-mapper does not use may differ: after the pointer stops on a word whose look-ahead word is committed,
-release 2.0 read the look-ahead word again on every cycle, and a write to the look-ahead word before its
-commit (when it is the next packet's first word) showed in release 2.0's ``rd_chars`` and does not in
-release 2.1's until the commit. ``rd_chars`` is an internal bus; only the mapper reads it.
+the mapper uses, and the block's ports behave cycle for cycle as in release 2.0. With a reader that lets
+the pointer wait inside a packet, characters that it does not use may differ: a write to the look-ahead
+word before its commit showed in release 2.0's ``rd_chars`` and shows in release 2.1's only after the
+commit. ``rd_chars`` is an internal bus, and only the mapper reads it. The claim is for the functional
+mode. In a scan capture the enable flop captures the new next state, so patterns and their expected
+responses come from release 2.1's netlist.
 
 Reset and test. ``E`` is cleared by the synchronised frl reset, as before, so it is known from the first
 edge of the reset; ``rd_valid`` and ``pkt_ready`` are reset registers as well, and the enable stays a
@@ -664,9 +669,11 @@ Y = (A1 and A2) or (B1 and B2), with A1 and B1 on the AOI21's output, A2 on ``rd
 inverter of ``pkt_req_valid``'s QN, and B2 on ``pkt_ready``'s QN, and Y on the flop's D. Both cells come
 from the spare group nearest the flop (the AO22 joins two nets at the flop and its output drives it;
 the inverter joins the AO22 and ``pkt_req_valid``'s QN net, which already runs to the pointer logic
-beside the flop); the script finds the group by query, takes the cells off their tie net and checks
-that they are free. No cell is added, removed, moved or resized, and the fill stays. The nets whose
-pins change, which are the only ones routed again, are six:
+beside the flop); the script finds the group by query, takes the cells off their tie nets and checks
+that they are free. In release 2.0's layout that is group ``spare_pix_clk_1``, 12 um from the flop, and
+its AO22 is the group's only one. No cell is added, removed, moved or resized, and the fill stays. Repair gave
+some spare inputs a tie cell of their own, so the nets whose pins change, which are the only ones
+routed again, are ten:
 
 .. list-table::
    :header-rows: 1
@@ -682,9 +689,10 @@ pins change, which are the only ones routed again, are six:
    * - new, the spare inverter's output (``rd_valid``)
      - drives the AO22's A2
    * - ``pkt_ready``'s QN
-     - also drives the AO22's B2, from about 75 um east
-   * - the spare group's tie net
-     - loses the five inputs of the two cells
+     - also drives the AO22's B2, from 75 um east
+   * - the tie nets of the spares' five inputs
+     - each loses a spare input; the four of the AO22 are its own tie cells' nets and keep no load, the
+       inverter's is the group's tie net
 
 In the RTL the change is the one line of ``read_enable``'s next state, so that sign-off's equivalence
 checks prove the ECO layout against it. In release 2.0's workload that enable reads 105 times in

@@ -135,10 +135,8 @@ module packet_buffer (
   // Word w lies in macro w[0] at row w[6:1], and the next word in the other macro.
   assign word = pointer_next[8:2];
 
-  // Read when a committed word waits at the next position and the rows or their contents may have
-  // changed since the last read: the mapper moves the pointer, or no packet is ready past the one the
-  // pointer is inside (after a reset or a flush, with the buffer empty, or while the next packet's
-  // first word, read ahead, is not yet committed). Otherwise both macros hold their last read.
+  // Read only on a request or while no packet is ready, since the rows and their contents can change
+  // only then. Otherwise both macros hold their last read.
   always_ff @(posedge frl_clk) begin
     if (!frl_rst_n) begin
       read_enable <= 1'b0;
