@@ -24,6 +24,8 @@ styles = [
     ("spare_group", 0x000000, 0x000000, 1),
     ("macro_gate", 0xd81b60, 0xd81b60, 0),
     ("gate_mark", 0xd81b60, 0xd81b60, 1),
+    ("spare_used", 0x00a651, 0x00a651, 0),
+    ("used_mark", 0x00a651, 0x00a651, 1),
     ("core", 0x808080, 0x808080, 1),
     ("die", 0x000000, 0x000000, 1),
     ("pin", 0x000000, 0x000000, 0),
@@ -129,7 +131,8 @@ for side, first, last, interface in runs:
 legend = [
     ("frl_register", "frl_clk"), ("pix_register", "pix_clk"), ("apb_register", "apb_clk"),
     ("none_register", "other"), ("clock", "tree"), ("logic", "logic"),
-    ("macro", "macros"), ("macro_gate", "macro gates"), ("spare_group", "spares")]
+    ("macro", "macros"), ("macro_gate", "macro gates"), ("spare_group", "spares"),
+    ("used_mark", "spares in use")]
 x = die.left
 y = die.bottom - 9.0
 for kind, words in legend:
@@ -158,7 +161,7 @@ while not iterator.at_end():
     node.fill_color = 0xff000000 | fill
     node.frame_color = 0xff000000 | frame
     node.dither_pattern = dither
-    node.width = 2 if name in ("die", "core", "spare_group", "gate_mark") else 1
+    node.width = 2 if name in ("die", "core", "spare_group", "gate_mark", "used_mark") else 1
     node.name = name
     view.set_layer_properties(iterator, node)
     iterator.next()

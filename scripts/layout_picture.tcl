@@ -85,6 +85,7 @@ puts $output [box_line core frltx [$block getCoreArea]]
 set counts [dict create]
 set spare_boxes [dict create]
 set gate_marks {}
+set used_marks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
@@ -96,6 +97,13 @@ foreach inst [$block getInsts] {
     set cell [$master getName]
     if {[regexp {^(spare_[a-z]+_clk_[0-9]+)_} [$inst getName] -> group]} {
         set kind spare
+        foreach iterm [$inst getITerms] {
+            if {![string match TIE* $cell] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && [llength [[$iterm getNet] getITerms]] > 1} {
+                set kind spare_used
+                lappend used_marks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
         if {[dict exists $spare_boxes $group]} {
             lassign [dict get $spare_boxes $group] left bottom right top
             dict set spare_boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
@@ -123,8 +131,8 @@ foreach inst [$block getInsts] {
     puts $output [box_line $kind - $box]
 }
 
-# Frame the spare groups and the macro clock gates
-# Both are a few cells wide, so each gets a frame 1.5 um out from its cells.
+# Frame the spare groups, the spares in use and the macro clock gates
+# Each is a few cells wide, so each gets a frame 1.5 um out from its cells.
 proc frame_line {kind name corners} {
     set margin [expr {1.5 * $::dbu}]
     lassign $corners left bottom right top
@@ -137,6 +145,9 @@ dict for {group corners} $spare_boxes {
 }
 foreach corners $gate_marks {
     puts $output [frame_line gate_mark - $corners]
+}
+foreach corners $used_marks {
+    puts $output [frame_line used_mark - $corners]
 }
 
 # Write the signal pins
