@@ -161,11 +161,6 @@ foreach net $nets_before {
     set length_before([$net getName]) [eco_wire_um $net]
 }
 
-# Track the edits for the global router
-# The router keeps its routes of the start database and, at the end, routes only the nets changed
-# since this point.
-global_route -start_incremental
-
 # Take the spares off their tie nets
 foreach inst [list $gate $inverter] {
     foreach iterm [$inst getITerms] {
@@ -202,9 +197,7 @@ puts "eco: [$enable_flop getName]/D now takes [$enable_next getName] from [$gate
 # No cell moves, so the fill stays as it was.
 check_placement -verbose
 
-# Reroute the touched nets
-# Their wires are removed, and the global router then routes them alone; the detailed router
-# routes them and mends what their new wires break around them.
+# Unroute the touched nets
 set touched [concat $nets_before [list $enable_next $valid_net]]
 foreach net $touched {
     set wire [$net getWire]
@@ -213,16 +206,91 @@ foreach net $touched {
     }
 }
 puts "eco: unrouted [llength $touched] nets: [join [lmap net $touched {$net getName}] {, }]"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# Hold every other routed net
+# The detailed router mends what new wires break around them by rerouting their neighbours. Each
+# other routed net is therefore made special for the routing, with its shapes copied as special
+# wires, so that both routers take it as fixed. The copies are removed and the nets made regular
+# again afterwards.
+set touched_names [lmap net $touched {$net getName}]
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched_names} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set copy [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || $via eq ""} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $copy $via $x $y NONE
+        } else {
+            odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $net setSpecial
+    set held_length($net) [$wire getLength]
+    lappend held $net
+}
+puts "eco: held [llength $held] routed nets for the routing"
+
+# Route the touched nets
+global_route -congestion_report_file $build/eco_congestion.rpt
 detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+
+# Count the router's violations
+# A held net's wire and its special copy overlap cut for cut, which the router's last check lists as
+# a cut short of that net alone. Those are left out of the count; every other violation counts.
 set violations 0
+set copies 0
 if {[file exists $build/eco_drc.rpt]} {
     set report [open $build/eco_drc.rpt]
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $report]]]
+    set text [read $report]
     close $report
+    set held_names [dict create]
+    foreach net $held {
+        dict set held_names [$net getName] 1
+    }
+    foreach entry [lrange [split [regsub -all -line {^\s*violation type:} $text "\x01"] "\x01"] 1 end] {
+        set sources [lindex [regexp -inline -line {^\s*srcs:(.*)$} $entry] 1]
+        if {[string match "Cut Short*" [string trim $entry]] && [llength $sources] == 1
+            && [string match net:* [lindex $sources 0]] && [dict exists $held_names [string range [lindex $sources 0] 4 end]]} {
+            incr copies
+        } else {
+            incr violations
+        }
+    }
 }
-puts "eco: $violations violations left by the router"
+puts "eco: $violations violations left by the router, besides $copies cut overlaps of held nets with their copies"
+if {$violations} {
+    eco_fail "the router left $violations violations, see $build/eco_drc.rpt"
+}
+
+# Release the held nets
+# Each must keep its wire as it was.
+set changed 0
+foreach net $held {
+    foreach copy [$net getSWires] {
+        odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq "" || [$wire getLength] != $held_length($net)} {
+        puts "eco: held net [$net getName] changed"
+        incr changed
+    }
+}
+if {$changed} {
+    eco_fail "$changed held nets changed in the routing"
+}
+puts "eco: released [llength $held] held nets, each with its wire unchanged"
 
 # Report the spares and the wire they add
 # The AO22 adds its output net and what the avail and pkt_ready nets grew by, the inverter its

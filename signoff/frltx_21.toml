@@ -177,6 +177,8 @@ reason = "the register map ignores the byte offset and has no field in write dat
 
 # Spare cells
 # The spare groups (spare_<clock>_<group>_*) hold constant outputs: every input but a flip-flop's
-# clock is tied low and every output is open, for later metal-only changes. The structure check
-# finds no constant output on an open pin and refuses an allow entry that matches nothing, so the
-# groups are listed here and not under [[allow]].
+# clock is tied low and every output is open, for later metal-only changes. Release 2.1 uses
+# spare_pix_clk_1_ao_0 and spare_pix_clk_1_inv_1 in the read enable's logic, and their four tie cells
+# of the AO22 are left driving nothing. The structure check finds no constant output on an open pin
+# and refuses an allow entry that matches nothing, so the groups are listed here and not under
+# [[allow]].
