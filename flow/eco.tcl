@@ -207,6 +207,26 @@ foreach net $touched {
 }
 puts "eco: unrouted [llength $touched] nets: [join [lmap net $touched {$net getName}] {, }]"
 
+# List a wire's shapes
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+proc eco_shapes {wire} {
+    set list {}
+    $::shapes begin $wire
+    while {[$::shapes next $::shape]} {
+        if {[$::shape isVia]} {
+            set via [$::shape getTechVia]
+            if {$via eq "NULL" || $via eq ""} {
+                set via [$::shape getVia]
+            }
+            lappend list [list via $via {*}[$::shape getViaXY]]
+        } else {
+            lappend list [list rect [$::shape getTechLayer] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+        }
+    }
+    return $list
+}
+
 # Hold every other routed net
 # The detailed router mends what new wires break around them by rerouting their neighbours. Each
 # other routed net is therefore made special for the routing, with its shapes copied as special
@@ -214,28 +234,16 @@ puts "eco: unrouted [llength $touched] nets: [join [lmap net $touched {$net getN
 # again afterwards.
 set touched_names [lmap net $touched {$net getName}]
 set held {}
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $touched_names} continue
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} continue
     set copy [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || $via eq ""} {
-                set via [$shape getVia]
-            }
-            odb::dbSBox_create $copy $via $x $y NONE
-        } else {
-            odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
+    set held_shapes($net) [eco_shapes $wire]
+    foreach item $held_shapes($net) {
+        odb::dbSBox_create $copy {*}[lrange $item 1 end] NONE
     }
     $net setSpecial
-    set held_length($net) [$wire getLength]
     lappend held $net
 }
 puts "eco: held [llength $held] routed nets for the routing"
@@ -274,7 +282,7 @@ if {$violations} {
 }
 
 # Release the held nets
-# Each must keep its wire as it was.
+# Each must keep every shape of its wire.
 set changed 0
 foreach net $held {
     foreach copy [$net getSWires] {
@@ -282,7 +290,7 @@ foreach net $held {
     }
     $net clearSpecial
     set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq "" || [$wire getLength] != $held_length($net)} {
+    if {$wire eq "NULL" || $wire eq "" || [eco_shapes $wire] ne $held_shapes($net)} {
         puts "eco: held net [$net getName] changed"
         incr changed
     }
@@ -290,7 +298,7 @@ foreach net $held {
 if {$changed} {
     eco_fail "$changed held nets changed in the routing"
 }
-puts "eco: released [llength $held] held nets, each with its wire unchanged"
+puts "eco: released [llength $held] held nets, each with every shape of its wire unchanged"
 
 # Report the spares and the wire they add
 # The AO22 adds its output net and what the avail and pkt_ready nets grew by, the inverter its
