@@ -3,10 +3,11 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. The views and every figure below are those of release 2.0, run 11 of the run
-records, unless a row names another source. Release 2.0 keeps release 1.1's outline, pins and pin
-order, so it drops into release 1.1's place in the SoC unchanged. Inside, it gates each macro clock pin
-and carries spare cells.
+interface description. The views and every figure below are those of release 2.1, run 12 of the run
+records, unless a row names another source. Release 2.1 is a metal-only ECO on release 2.0, which kept
+release 1.1's outline, pins and pin order, so it drops into release 1.1's place in the SoC unchanged.
+Inside, it gates each macro clock pin, reads the packet buffer only when its data may have changed, and
+carries spare cells.
 
 Views
 -----
@@ -74,12 +75,13 @@ Supply and IR drop
 
 The supply pins, VDD and VSS, are the block's M9 straps over the core. Connect the top's M9 grid to them
 along their whole length. The specification's limit of 2.5% static IR drop a rail is shared between the
-levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 0.79%
-(5.5 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
-remaining 1.71%.
+levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 0.58%
+(4.1 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
+remaining 1.92%.
 
-In the workload run the block takes 51.1 mW at the typical corner, 43.1 mW of it in the ten macros,
-of which the specification's assumption is 3 mW a macro. Release 1.1 took 82.3 mW.
+In the workload run the block takes 46.1 mW at the typical corner, 38.1 mW of it in the ten macros,
+of which the specification's assumption is 3 mW a macro. Release 2.0 took 51.1 mW and release 1.1
+82.3 mW.
 
 Clocks
 ------
@@ -162,7 +164,9 @@ subtract it. Apply the bound of the table at the top. Checked against flat timin
 every port's arcs agree within the check's tolerance except at six output sides, which read up to
 0.45 ps less slack than flat timing (apb_prdata[16] hold at SS, 0.08 ps beyond its tolerance), with
 ``pkt_tready`` and ``vid_ready`` setup among them. The model is pessimistic there, so a top that times the
-block from its models is safe on those sides (run 11).
+block from its models is safe on those sides (run 12). Inside the block, the views' flat timing gives the
+packet buffer's read enable path 25.0 ps less setup slack at SS than sign-off (82.2 against 107.2 ps),
+which does not reach a port.
 
 Reset behaviour
 ---------------
@@ -222,9 +226,9 @@ Estimates
 ---------
 
 The register files have a typical timing view only, which the constraints derate by 10% either way at
-every corner. The read and write paths of the register files (setup +186.8 ps on the read path into the
-unpacker at SS, hold +25.1 ps on the read address at FF), the macros' share of power (74.2 mW) and the
-IR drop that follows from it are therefore estimates.
+every corner. The read and write paths of the register files (setup +211.0 ps on the read path into the
+unpacker at SS, hold +30.3 ps into the packet buffer at FF, from ``make paths``), the macros' share of
+power (38.1 mW) and the IR drop that follows from it are therefore estimates.
 
 Shared definitions
 ------------------

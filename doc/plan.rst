@@ -814,4 +814,4 @@ the first estimate of 47,000 placed instances. The routed block has 28,330 place
 and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 synthesised cells, so the
 corrected estimate is about 28,000 placed instances. These counts are from run 6 of the run records.
 Release 2.0 has 24,365 standard cells, 90 spare cells with 126 ties, 3,516 taps and 10 macros from
-17,973 synthesised cells (run 11).
+17,973 synthesised cells (run 11). Release 2.1 keeps them all and uses 2 of the spare cells (run 12).

@@ -3,19 +3,22 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 11. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 12. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 2.0 (run
-11). It shows the register files, the pins by interface and the registers coloured by clock, with each
-macro clock gate and each spare group framed, without the supply mesh and the signal wires.
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 2.1 (run
+12). It shows the register files, the pins by interface and the registers coloured by clock, with each
+macro clock gate and each spare group framed and the spares in use framed in green, without the supply
+mesh and the signal wires.
 signoff.csv is written by the sign-off command's ``--record``.
 
 The RTL was frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
 from a sign-off report, a review or a failing test. ECO 1 (runs 8 and 9) patched the register clock
 multiplexer on release 1.0's layout. Release 2.0 (runs 10 and 11) lifts the freeze on the grounds of
 release 1.1's power report, gates the macro clock pins, folds ECO 1 into the RTL, and is laid out anew
-from synthesis in release 1.1's outline and pins.
+from synthesis in release 1.1's outline and pins. Release 2.1 (run 12) lifts it for the packet buffer's
+read enable alone, on the grounds of release 2.0's power report, and builds that change as ECO 2 on
+release 2.0's layout from two spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,13 @@ from synthesis in release 1.1's outline and pins.
      - 0
      - 24,365 cells, 52.5%, 51.1 mW
      - `Release 2.0 <11-release-2.0.rst>`_
+   * - 12
+     - f045048, fresh clone, release 2.1
+     - release 2.0's layout from its commit, ECO 2 on it, sign-off, own scripts, SIGNOFF PASS with the release bars
+     - +107.2, worst of all clocks
+     - 0
+     - +15.9 (shift, FF)
+     - 0
+     - 0
+     - 24,365 cells, 52.5%, 46.1 mW, 10 nets rerouted
+     - `Release 2.1 <12-release-2.1.rst>`_

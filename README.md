@@ -6,77 +6,78 @@ with Reed-Solomon parity, and sends them to the four-lane PHY at the east edge a
 the 1.0 GHz link clock. The block is RTL in SystemVerilog, laid out flat in ASAP7 with ten two-clock SRAM
 macros, in three modes: functional, scan shift and at-speed capture.
 
-This README describes **release 2.0**, commit 1314946: a power recovery, laid out anew from
-synthesis in release 1.1's outline and pins. Each macro clock pin passes through its own clock gate,
-opened only in the cycles that access its port, which takes the workload's power from 82.3 mW to
-51.1 mW. ECO 1's kit-cell register clock multiplexer is now part of the RTL, and spare cell groups
-stand over the logic of each clock domain. Release 2.0 is **signed off**: rebuilt from a clean checkout,
-the whole sign-off gives SIGNOFF PASS in all three modes at the slow, typical and fast corners, with the
-release bars and release 1.1's layout as its frozen start, and the project's own checks of the
-specification's targets pass on it. One check of the hand-off views is open (below). Release 1.1 is
-commit 9af3af8 and release 1.0 commit d8ad515.
+This README describes **release 2.1**, commit f045048: release 2.0's routed layout with ECO 2, a
+metal-only change that reads the packet buffer only when its rows or their contents may have changed.
+Two spare cells of release 2.0 build the new read enable, and only the ten nets whose pins change are
+routed again, so every cell, place and fill cell and the base layers stay as in release 2.0. The
+workload's power falls from 51.1 mW to 46.1 mW. Release 2.1 is **signed off**: rebuilt from a clean
+checkout, the whole sign-off gives SIGNOFF PASS in all three modes at the slow, typical and fast
+corners, with the release bars and release 2.0's layout as its frozen start, and the project's own
+checks of the specification's targets pass on it. Two checks of the hand-off views are open (below).
+Release 2.0 is commit 1314946, release 1.1 commit 9af3af8 and release 1.0 commit d8ad515.
 
 ![floorplan of the routed layout](runs/layout.png)
 
 The picture shows the register files in a north and a south row across the middle of the core, each with
 its two clock gates (framed in red) beside its clock pins, the pix_clk registers
 (orange) beside the video and packet pins on the west edge, the frl_clk registers (blue) beside the PHY
-pins on the east edge, the APB registers (green) under the APB pins on the north edge, and the nine
-spare groups (black frames) over the registers of each domain.
+pins on the east edge, the APB registers (green) under the APB pins on the north edge, the nine
+spare groups (black frames) over the registers of each domain, and the two spares that ECO 2 uses
+(green frame) in the group west of the packet buffer.
 
 ## Targets and results
 
-Figures from run 11, release 2.0 (commit 1314946) rebuilt in a fresh clone from synthesis, from
-its sign-off unless a row names another source. The run records are in [runs/](runs/README.rst).
+Figures from run 12, release 2.1 (commit f045048) rebuilt in a fresh clone, from its sign-off unless a
+row names another source. The run records are in [runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
-| frl_clk 1.0 GHz and pix_clk 594 MHz, setup at SS with 5% OCV, all modes | +116.0 ps worst (func and capture), +433.4 ps (shift) | met | sign-off |
-| hold at SS and FF, all modes, 10 ps uncertainty | +16.3 ps worst (shift, FF), +21.9 ps (func and capture, FF) | met | sign-off |
+| frl_clk 1.0 GHz and pix_clk 594 MHz, setup at SS with 5% OCV, all modes | +107.2 ps worst (func and capture), +433.4 ps (shift) | met | sign-off |
+| hold at SS and FF, all modes, 10 ps uncertainty | +15.9 ps worst (shift, FF), +21.9 ps (func and capture, FF) | met | sign-off |
 | port budgets: PHY 350 ps, video and packets 760 ps, APB 2.75 ns | timed against the mean clock arrival | met | sign-off (sdc, slack) |
-| power in the workload run, at most 55 mW (release 2.0's goal) | 51.1 mW, against 82.3 mW in release 1.1 | met | sign-off (power, goals) |
-| each macro clock pin toggles only when its port is accessed | toggles equal accesses on all 20 pins (82,180 of 298,640 source edges) | met | tests/macro_clocks |
+| power in the workload run, at most 47 mW (release 2.1's goal) | 46.1 mW, against 51.1 mW in release 2.0 | met | sign-off (power, goals) |
+| metal-only change: no cell added, removed, moved or resized, at most 10 nets rerouted | 0, 0, 0, 0 and 10; outline, pins, pin order and base layers of release 2.0 unchanged | met | sign-off (frozen, goals) |
+| each macro clock pin toggles only when its port is accessed | toggles equal accesses on all 20 pins (47,052 of 298,640 source edges); packet buffer reads 105 a macro, against 17,669 | met | tests/macro_clocks |
+| every character that the mapper uses is the one written | 13,179 requests in both request styles, 17 cases; fails on four bad enables | met | tests/read_enable |
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
 | whole 8K 4:2:0 12-bit frame against the model | 4,320 lines and 412 packets intact | met | tests/frame |
 | insertion delay at most 350 ps, frl_clk and pix_clk, func and capture, macros included | 191.0 ps and 217.9 ps at SS, 125.1 ps and 146.1 ps at FF | met | make measure |
 | skew within frl_clk and within pix_clk at most 80 ps, macros included | 23.6 ps and 40.1 ps at SS, 21.7 ps and 36.0 ps at FF | met | make measure |
-| macro clock pins no later against the flops than release 1.1 (40 ps) | at most 2.8 ps (frl_clk) and -6.4 ps (pix_clk) after the flops' mean at SS | met | make measure |
-| macro gate enables timed at full rate | setup slack at least 399.3 ps at SS, hold at least 114.0 ps at FF | met | make measure |
+| macro clock pins no later than 40 ps after the flops' mean | at most 2.8 ps (frl_clk) and -6.4 ps (pix_clk) after the flops' mean at SS | met | make measure |
+| macro gate enables timed at full rate, the packet buffer's new read enable among them | setup slack at least 399.3 ps at SS (packet buffer read gates 634.0 ps), hold at least 114.0 ps at FF | met | make measure |
 | OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays | met | tests/occ, tests/scan, tests/occ_sdf |
 | OCC gate enable timed at full rate | setup and hold slack of at least 123.1 ps at SS and FF | met | make measure |
 | SLVT at most 32% of cells | 2.8% | met | make measure |
 | utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.5%, core 134.35 x 83.97 um, 1.600 | met | make measure |
 | outline goal, die area at most 12,200 um2 | 12,170.8 um2, die 138.35 x 87.97 um, release 1.1's | met | sign-off (goals, frozen) |
-| outline, pins and pin order of release 1.1 | unchanged | met | sign-off (frozen) |
 | pin edges and lane order | PHY east in lane order, video and packets west, APB, scan and test north | met | floorplan check |
 | signals M1 to M7, M8 and M9 power only | no signal above M7 | met | sign-off (routing) |
-| static IR drop at most 2.5% a rail, 3 mW a macro | 0.79% | met | sign-off (ir) |
+| static IR drop at most 2.5% a rail, 3 mW a macro | 0.58% | met | sign-off (ir) |
 | 16 scan chains within 2% of the mean | 241 to 242 flops | met | tests/scan |
-| four-state reset check | no control output unknown after reset, register clock known and following the selected clock with test_mode low and high | met | tests/xcheck |
+| four-state reset check | no control output unknown after reset; the packet buffer's read enable known from the reset's first frl_clk edge, on the RTL and the ECO netlist | met | tests/xcheck |
 
 Power in the workload run splits as below (`make power_split`, from sign-off's power/instances.tsv). The
 macro pins' energy is the register file models' 1.345 pJ on each clock edge, with the data pins'
 share, and the macro timing and power views are typical only, so the macro figures are estimates.
 
-| part | release 1.1, mW | release 2.0, mW |
-| --- | --- | --- |
-| the specification's 3 mW a macro, which sign-off adds | 30.0 | 30.0 |
-| macro pins, nearly all clock pins | 42.9 | 11.8 |
-| macro leakage | 1.3 | 1.3 |
-| registers | 4.2 | 4.2 |
-| clock tree and gates | 1.8 | 1.6 |
-| logic | 2.2 | 2.2 |
-| total | 82.3 | 51.1 |
+| part | release 1.1, mW | release 2.0, mW | release 2.1, mW |
+| --- | --- | --- | --- |
+| the specification's 3 mW a macro, which sign-off adds | 30.0 | 30.0 | 30.0 |
+| macro pins, nearly all clock pins | 42.9 | 11.8 | 6.8 |
+| of them each packet buffer macro | 4.29 | 2.52 | 0.02 |
+| macro leakage | 1.3 | 1.3 | 1.3 |
+| registers | 4.2 | 4.2 | 4.2 |
+| clock tree and gates | 1.8 | 1.6 | 1.6 |
+| logic | 2.2 | 2.2 | 2.2 |
+| total | 82.3 | 51.1 | 46.1 |
 
-Of the 11.8 mW left on the macro pins, 5.1 mW is the packet buffer's two read ports, whose enable stays
-high on every cycle while a committed packet waits (94% of frl_clk cycles in the workload); the line
-buffer's read ports are open on 24% of cycles and its write ports on 13%. Reading the packet buffer only
-when its pointer moves would save most of the 5.1 mW, and is left for a later release.
+The 6.8 mW left on the macro pins is nearly all the line buffer's: its read ports are open on 24% of
+frl_clk cycles and its write ports on 13% of pix_clk cycles, which is what the traffic needs.
 
-The block has 24,365 placed standard cells, 3,516 taps and 10 macros, with 90 spare cells and 126
-of their tie cells counted apart, from 17,973 synthesised cells, against a first estimate of 47,000
-placed instances.
+The block has 24,365 placed standard cells, 3,516 taps and 10 macros, with 90 spare cells (2 of them in
+use) and 126 of their tie cells counted apart, from 17,989 synthesised cells of release 2.1's RTL,
+against a first estimate of 47,000 placed instances.
 
 ## What is open
 
@@ -86,24 +87,79 @@ placed instances.
   and FF. Release 1.1 had ten APB output sides of the same kind. A derate applied twice, the pin
   capacitance counted twice and common path pessimism removal were each tested by a run on release 1.1
   and rejected, and the cause was not found (runs/08-eco-1.rst). The models are pessimistic on the
-  failing sides. `make test_views` fails on them, so `make signoff` ends with an error after every other
-  step has passed, and the item stands in signoff/pending as `views_port_models`.
+  failing sides. The item stands in signoff/pending as `views_port_models`.
+- The views give the new read enable's path 82.2 ps of setup slack at SS, 25.0 ps under sign-off's
+  107.2 ps, beyond the views check's tolerance of 20 ps: the router's timer puts 85.8 ps on the spare
+  AO22 where sign-off puts 75.5 ps, with the same parasitics. The views are pessimistic there
+  (`views_signoff_slacks` in signoff/pending). `make test_views` fails on both items, so `make signoff`
+  ends with an error after every other step has passed.
 - Three mutants survive that no port can show (tb/README.md).
-- The packet buffer reads both its macros on every cycle while a committed packet waits, so its read
-  gates save only 6% of their edges (above).
+- The block bench never takes the packet buffer's pointer past 672 characters, so its wraps are tested
+  only by tests/read_enable.
 - The structure check finds no constant output on the spare cells' open pins and refuses an allow entry
-  that matches nothing, so the spare groups are listed in a comment of signoff/frltx.toml instead.
+  that matches nothing, so the spare groups are listed in a comment of the sign-off configurations
+  instead. The AO22's four tie cells now drive nothing and stay in place.
 - Spare flip-flops are plain flip-flops outside the scan chains, so a stage that a later change builds
-  from one is not scanned.
+  from one is not scanned. ECO 2 uses none.
 - The macro gates' enables are not tested at speed by scan (the read that an at-speed enable decides is
   captured by no flop), and the gates' glitch freedom rests on the timing of their enables. The toggle
   check uses zero-delay models in functional mode only.
 - The flow repairs the input ports' hold in shift against a window 30 ps earlier than the constraints'
   and puts a delay cell behind each scan input, because the flow's two-corner session picks another
   reference register for the port budgets than sign-off does.
-- The whole 8K 4:2:0 frame of review case R2 and the pulse simulation with extracted delays of case S6
-  run in `make signoff` (tests/frame, tests/occ_sdf), not in CI, since they take minutes and need the
-  routed layout.
+- The whole 8K 4:2:0 frame of review case R2, the pulse simulation with extracted delays of case S6 and
+  the four-state check of the routed netlist run in `make signoff` (tests/frame, tests/occ_sdf,
+  tests/xcheck), not in CI, since they take minutes or need the routed layout.
+
+## Release 2.1
+
+Release 2.1 is ECO 2 on release 2.0's routed layout. Release 2.0's workload run read each packet buffer
+macro on 17,669 of 18,735 frl_clk cycles, because `read_enable` was high whenever a committed word
+waited, and sign-off put 5.0 mW on those two read clocks. That report lifted the RTL freeze for this
+change alone (doc/plan.rst, Packet buffer read enable):
+
+- `read_enable` now also needs the mapper's `rd_valid` or a low `pkt_ready`. The rows can change only
+  on a request or after a reset or flush, and a word read before its commit is read again while
+  `pkt_ready` is low, so every read that the mapper uses returns release 2.0's data and the ports
+  behave cycle for cycle as before. The change is one line of rtl/packet_buffer.sv, reviewed with
+  concrete cases (doc/design_review.rst, P1 to P12).
+- The ECO stage (flow/eco.tcl, `make eco`) starts from release 2.0's routed database, finds the enable
+  flop, its AOI21 and the inverted `pkt_ready` and `rd_valid` nets by query, takes the free spare AO22
+  nearest the flop and the spare inverter nearest the AO22 off their tie nets (both in
+  `spare_pix_clk_1`), wires them, and routes only the ten nets whose pins change while every other
+  net is held fixed. It records each spare, its group and its wire (115.3 and 17.6 um).
+- signoff/frltx_21.toml signs the ECO layout off against the resynthesised RTL, with release 2.0's
+  routed DEF frozen (outline, pins, pin order, base layers) and goals of at most 47 mW, no cell
+  added, removed, moved or resized, and at most ten nets rerouted.
+
+| figure | release 2.0 | release 2.1 |
+| --- | --- | --- |
+| power in the workload | 51.1 mW | 46.1 mW |
+| packet buffer read edges a macro, workload | 17,669 | 105 |
+| worst setup, func and capture / shift | +116.0 / +433.4 ps | +107.2 / +433.4 ps |
+| worst hold, func and capture / shift, FF | +21.9 / +16.3 ps | +21.9 / +15.9 ps |
+| cells added, removed, moved, resized; nets rerouted | | 0, 0, 0, 0; 10 |
+| spare cells free / in use | 90 / 0 | 88 / 2 |
+| IR drop | 0.79% | 0.58% |
+
+Signed off: setup, hold, electrical limits, crossings, equivalence with the changed RTL, the frozen
+outline, pins and base layers, routing, DRC, LVS, IR drop, power with its goal, the ECO's goals, the
+bench with coverage and mutants, and the outline goal, by the sign-off command; insertion delay, skew,
+macro lateness, the gates' enables, SLVT share, utilisation, spare cells, the register clock's pulse
+width, the clock controllers' gates and pulses, the macro clock toggles and the read enable's
+characters by the project's own scripts.
+
+To rebuild release 2.1, run `make signoff` in a clone of f045048 with the tools on PATH and the
+repository's history. It rebuilds release 2.0's layout from its commit in build/release20 (`make
+release20`, to its DEF digest 54874c7a...), applies the ECO in build/eco, synthesises the RTL for the
+equivalence checks, signs the ECO layout off (signoff/frltx_21.toml), prints the power split and runs
+the own scripts on it. The views land in build/views: the GDS, the abstract, the Liberty models and
+SPEF of each corner, the netlist, the constraints of each mode and the pin order. The integration
+notes (doc/integration.rst) say how to use them.
+
+Note that `make` from synthesis (`make final`, `make gds`) on release 2.1's RTL builds a new
+implementation in build/flow, which is not the release: only `make eco` on release 2.0's rebuilt
+layout gives release 2.1's layout.
 
 ## Release 2.0
 
@@ -142,13 +198,11 @@ outline goal, by the sign-off command; insertion delay, skew, macro lateness, th
 share, utilisation, spare cells, the register clock's pulse width, the clock controllers' gates and
 pulses and the macro clock toggles by the project's own scripts.
 
-To rebuild release 2.0, run `make signoff` in a clone of 1314946 with the tools on PATH and the
-repository's history. It rebuilds release 1.1's layout from its commit in build/release11 (its own flow
-and ECO, with eight router threads), then release 2.0 from synthesis in build/flow, signs it off
-(signoff/frltx.toml), prints the power split and runs the own scripts on it. The views land in
-build/views: the GDS, the abstract, the Liberty models and SPEF of each corner, the netlist, the
-constraints of each mode and the pin order. The integration notes (doc/integration.rst) say how to use
-them.
+To rebuild release 2.0 and sign it off, run `make signoff` in a clone of 1314946 with the tools on
+PATH and the repository's history. It rebuilds release 1.1's layout from its commit in build/release11
+(its own flow and ECO, with eight router threads), then release 2.0 from synthesis in build/flow, signs
+it off (signoff/frltx.toml of that commit) and runs the own scripts on it (runs/11-release-2.0.rst).
+Release 2.1's `make release20` builds only its layout, to the same DEF.
 
 ## Release 1.1
 
@@ -196,12 +250,13 @@ DEF and signs it off again. To rebuild it, run `make signoff` in a clone of d8ad
 
 ## Using it
 
-`make signoff` rebuilds release 1.1's layout from its commit, release 2.0's layout from synthesis and its
+`make signoff` rebuilds release 2.0's layout from its commit, the ECO layout of release 2.1 and its
 hand-off views (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the
-pin order, in build/views), signs release 2.0 off, prints the power split (`make power_split`), and runs
+pin order, in build/views), signs release 2.1 off, prints the power split (`make power_split`), and runs
 the checks of the views (`make test_views`), the project's own measurements (`make measure`), the limiting
 paths (`make paths`) and the own tests that need the routed layout (`make test_measure`,
-`make test_scan_final`, `make test_macro_clocks`, `make test_occ_sdf`, `make test_frame`).
+`make test_scan_final`, `make test_macro_clocks`, `make test_xcheck_final`, `make test_occ_sdf`,
+`make test_frame`). `make release11` rebuilds release 1.1's layout from its commit.
 `make probe_writer` repeats the port-model writer's derate run.
 
 The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks, the
@@ -218,9 +273,9 @@ ASAP7 kit. `build/` holds every result and is rebuilt from the committed files.
 | --- | --- |
 | rtl/, models/ | the RTL, and simulation models of the SRAM macros and of the kit's clock cells that the RTL instantiates |
 | model/, tb/ | the reference model and the top-level bench |
-| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check, measurements, views, macro clock toggles, whole frame |
+| tests/ | the project's own tests: latency, clock controller, four-state reset, scan, floorplan check, measurements, views, macro clock toggles, packet buffer read enable, whole frame |
 | constraints/ | one SDC for each mode |
 | flow/, scripts/, tools/ | the layout flow by stage, checks and pictures, and everything that names a tool |
-| signoff/ | the sign-off configuration, the locked limits and the open items (pending) |
+| signoff/ | the sign-off configurations (frltx_21.toml for release 2.1, frltx.toml for a layout from synthesis), the locked limits and the open items (pending) |
 | doc/ | the plan, the interface, the integration notes and the design review |
 | runs/ | the table of runs and a record of each run that decided something |
