@@ -18,6 +18,10 @@ ROUTE = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit --no-guess
 ROUTE_STAGE = tools/stage.tcl
 ROUTE_CHECK = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 
+# Extraction of the hand-off parasitics
+# The OpenROAD extractor with the kit's rules file; it reads the layout's DEF.
+EXTRACT = $(PINNED) openroad -threads $(THREADS) -no_splash -exit
+
 # Equivalence
 # Arguments: netlist, synthesis stages, work folder, sources.
 PROVE = $(PINNED) tools/equivalence.sh
