@@ -17,13 +17,14 @@ SIGNOFF := signoff/frltx.toml
 TESTS := build/tests
 
 # Hand-off layout
-# Release 2.1 is ECO 2 on release 2.0's routed database, so the views, the own measurements and the
-# tests of the routed block read the ECO's layout. LAYOUT=build/flow gives a new implementation of
-# the current RTL from synthesis, which is not the release.
+# rtl/ is release 2.0's RTL, and the flow from synthesis builds release 2.0's layout in build/flow.
+# Release 2.1 is ECO 2 on that routed database (eco/read_enable.patch on a copy of the RTL), so the
+# views, the own measurements and the tests of the routed block read the ECO's layout.
+# LAYOUT=build/flow LAYOUT_SIGNOFF=signoff/frltx.toml gives release 2.0's.
 LAYOUT := build/eco
 LAYOUT_SIGNOFF := signoff/frltx_21.toml
 
-.PHONY: release11 release20 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+.PHONY: release11 release20 eco_rtl eco_synth signoff_design_21 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
 	cts repair route fill final gds eco eco_gds views measure paths probe_writer signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
@@ -214,39 +215,59 @@ $(R11)/11_final.def:
 
 release11: $(R11)/11_final.def
 
-# Release 2.0's layout, rebuilt from its own commit
-# Release 2.1 is a metal-only ECO on release 2.0's routed database, and its sign-off compares the two
-# layouts. The release commit is unpacked and built in its own folder, as release 1.1's is, and must
-# give its published DEF digest.
-RELEASE_20 := 13149467e81ebdd7a3d87b401bbc8e7b33169c29
+# Release 2.0's layout, built from this checkout
+# rtl/ and the flow scripts are release 2.0's, so the layout from synthesis is release 2.0's routed
+# layout. Release 2.1 is a metal-only ECO on it, and its sign-off compares the two layouts, so the
+# DEF must have the published digest before the ECO starts.
 RELEASE_20_DIGEST := 54874c7a1dbd0d11822536d5a78c46be89b77c46e313548c05237d9a5f76ae10
-R20 := build/release20
 
-$(R20)/11_final.def:
-	@echo "release 2.0: building the layout of $(RELEASE_20)"
-	@rm -rf $(R20)/src $(R20)/build
-	@mkdir -p $(R20)/src $(R20)/build
-	git archive $(RELEASE_20) | tar -x -C $(R20)/src
-	@ln -s ../build $(R20)/src/build
-	$(MAKE) --no-print-directory -C $(R20)/src final CORES=$(CORES)
-	@echo "$(RELEASE_20_DIGEST)  $(R20)/build/flow/11_final.def" | sha256sum -c --quiet \
-	|| { echo "release 2.0: the rebuilt DEF differs from the release's digest"; exit 1; }
-	cp $(R20)/build/flow/11_final.odb $(R20)/11_final.odb
-	cp $(R20)/build/flow/11_final.def $@
-	@echo "release 2.0: layout rebuilt to its digest"
+$(FLOW)/release20.sha256: $(FLOW)/11_final.def
+	@echo "$(RELEASE_20_DIGEST)  $<" | sha256sum -c --quiet \
+	|| { echo "release 2.0: $< differs from the release's digest"; exit 1; }
+	sha256sum $< > $@
+	@echo "release 2.0: layout built to its digest"
 
-$(R20)/11_final.odb: $(R20)/11_final.def
-
-release20: $(R20)/11_final.def
+release20: $(FLOW)/release20.sha256
 
 # ECO 2: the packet buffer's read enable
 # Release 2.1 starts from release 2.0's routed database and builds the changed read enable from
 # spare cells. Only the nets whose pins change are routed again.
 ECO := build/eco
 
-$(ECO)/0_start.odb: $(R20)/11_final.odb
+# The read enable's RTL change is a patch on a copy of release 2.0's RTL. The copy is synthesised for
+# the equivalence checks and serves release 2.1's sign-off configuration and the RTL tests of the
+# change.
+ECO_PATCH := eco/read_enable.patch
+ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+
+$(ECO)/rtl.sum: FORCE
+	$(call stamp,$@,$(RTL) $(ECO_PATCH) design.json)
+
+$(ECO)/design.json: $(ECO)/rtl.sum
+	@echo "eco: patching a copy of the RTL"
+	@rm -rf $(ECO)/rtl
+	@cp -r rtl $(ECO)/rtl
+	@patch -s -p1 -d $(ECO) < $(ECO_PATCH)
+	@sed 's|"rtl/|"$(ECO)/rtl/|' design.json > $@
+
+eco_rtl: $(ECO)/design.json
+
+$(ECO)/synth.sum: $(ECO)/design.json FORCE
+	$(call stamp,$@,$(ECO_RTL) $(SDC) tools/synthesis.tcl)
+
+$(ECO)/synth/frltx.v: $(ECO)/synth.sum
+	@mkdir -p $(ECO)/logs
+	@echo "eco: synthesis of the patched RTL started"
+	@start=$$(date +%s); \
+	$(SYNTHESIZE) $(ECO)/synth $(SDC) $(ECO_RTL) > $(ECO)/logs/synthesis.log 2>&1 \
+	|| { tail -40 $(ECO)/logs/synthesis.log; echo "eco: synthesis FAILED"; exit 1; }; \
+	echo "eco: synthesis done in $$(( $$(date +%s) - start )) s"
+
+eco_synth: $(ECO)/synth/frltx.v
+
+$(ECO)/0_start.odb: $(FLOW)/release20.sha256
 	@mkdir -p $(ECO)
-	cp $< $@
+	cp $(FLOW)/11_final.odb $@
 
 $(ECO)/11_final.sum: $(ECO)/0_start.odb FORCE
 	$(call stamp,$@,$< flow/eco.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
@@ -386,12 +407,13 @@ probe_writer: views
 	done
 
 # Sign-off of the release
-# Release 2.0's layout is rebuilt first, since the ECO starts from it and the sign-off compares the
-# two layouts. The changed RTL is synthesised for the equivalence checks. The own measurements and
+# Release 2.0's layout is built first and checked against its digest, since the ECO starts from it
+# and the sign-off compares the two layouts. The patched RTL is synthesised for the equivalence
+# checks. The own measurements and
 # tests then run on the ECO layout, and follow even when a step fails, so that one run gives every
 # figure.
-signoff: $(R20)/11_final.def $(FLOW)/synth/frltx.v $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
-	@sha256sum $(R20)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
+signoff: $(FLOW)/release20.sha256 $(ECO)/synth/frltx.v $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
+	@sha256sum $(FLOW)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(LAYOUT_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory power_split || status=1; \
@@ -442,10 +464,16 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
+# Design and bench sign-off of the patched RTL
+# Release 2.1's configuration reads the patched copy, so the bench also runs on the read enable's
+# change.
+signoff_design_21: $(ECO)/design.json
+	signoff run $(LAYOUT_SIGNOFF) -j 6 --only lock,design,bench --out build/signoff/design_21
+
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design flow_ci equivalence early check_floorplan tests
+ci: signoff_design signoff_design_21 flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)
@@ -456,7 +484,8 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame test_read_enable
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_xcheck_21 test_scan test_frame \
+	test_read_enable
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -478,12 +507,17 @@ test_xcheck:
 	@echo "tests: four-state reset check"
 	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck rtl none
 
+# Four-state reset check of the patched RTL
+test_xcheck_21: $(ECO)/design.json
+	@echo "tests: four-state reset check of the patched RTL"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck_21 $(ECO)/rtl none
+
 # Four-state reset check on the RTL and the routed netlist
 .PHONY: test_xcheck_final
 
-test_xcheck_final: $(LAYOUT)/11_final.v
-	@echo "tests: four-state reset check on the RTL and the routed netlist"
-	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(TESTS)/xcheck_final rtl $(LAYOUT)/11_final.v
+test_xcheck_final: $(ECO)/design.json $(LAYOUT)/11_final.v
+	@echo "tests: four-state reset check on the patched RTL and the routed netlist"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(TESTS)/xcheck_final $(ECO)/rtl $(LAYOUT)/11_final.v
 
 # Scan shift and capture through every chain of the placed netlist
 test_scan: $(FLOW)/6_place_detail.v
@@ -492,16 +526,16 @@ test_scan: $(FLOW)/6_place_detail.v
 
 # Whole 8K 4:2:0 frame on the bench
 # It takes minutes, so it stays out of the tests that CI runs.
-test_frame:
-	@echo "tests: whole frame on the bench"
-	tests/frame/run build/tests/frame
+test_frame: $(ECO)/design.json
+	@echo "tests: whole frame on the bench, patched RTL"
+	tests/frame/run build/tests/frame $(ECO)/rtl
 
-# Packet buffer read enable against the characters that the mapper uses
-test_read_enable:
+# Packet buffer read enable against the characters that the mapper uses, on the patched RTL
+test_read_enable: $(ECO)/design.json
 	@echo "tests: packet buffer read enable"
-	SIMULATOR="$(SIMULATE)" tests/read_enable/run $(TESTS)/read_enable
+	SIMULATOR="$(SIMULATE)" tests/read_enable/run $(TESTS)/read_enable $(ECO)/rtl
 
-tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable
+tests: test_check_floorplan test_occ test_latency test_xcheck test_xcheck_21 test_read_enable
 
 # Own measurements on bad layouts
 # These need the routed block, so they run with the sign-off and not in CI.

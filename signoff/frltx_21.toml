@@ -1,20 +1,22 @@
 # Sign-off configuration of frltx release 2.1
 
 include = "signoff/frltx.limits.toml"
-design = "design.json"
+design = "build/eco/design.json"
 
-# ECO layout and the netlist of the changed RTL
+# ECO layout and the netlist of the patched RTL
+# make copies rtl/ (release 2.0's RTL) to build/eco/rtl, applies eco/read_enable.patch there, and
+# synthesises the copy for the equivalence checks.
 [files]
-synth = "build/flow/synth/frltx.v"
+synth = "build/eco/synth/frltx.v"
 def = "build/eco/11_final.def"
 gds = "build/eco/11_final.gds"
 
 # Release 2.0's routed layout
 # Release 2.1 is a metal-only ECO: the packet buffer's read enable takes an AO22 and an inverter
-# from a spare group, and only the nets whose pins change are routed again. make rebuilds release
-# 2.0's routed layout from its own commit for the start.
+# from a spare group, and only the nets whose pins change are routed again. make builds release 2.0's
+# routed layout from this checkout for the start and checks it against the release's digest.
 [frozen]
-start = "build/release20/11_final.def"
+start = "build/flow/11_final.def"
 keep = ["outline", "pins", "pin_order", "base_layers"]
 reason = "a metal-only change keeps release 2.0's cells, places and fill, so the base masks are reused, and the SoC's slot and pins stay"
 
