@@ -306,14 +306,19 @@ VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture
 
-$(VIEWS)/views.sum: $(LAYOUT)/11_final.odb FORCE
-	$(call stamp,$@,$< flow/view_timing.tcl flow/view_constraints.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
+$(VIEWS)/views.sum: $(LAYOUT)/11_final.odb $(LAYOUT)/11_final.def FORCE
+	$(call stamp,$@,$(LAYOUT)/11_final.odb $(LAYOUT)/11_final.def flow/view_parasitics.tcl flow/view_timing.tcl flow/view_constraints.tcl flow/view_abstract.tcl flow/view_checks.tcl $(COMMON) $(MODES))
 
 $(VIEWS)/frltx.lef: $(VIEWS)/views.sum
 	@mkdir -p $(LAYOUT)/logs
+	@echo "views: parasitics of the routed layout"
+	@VIEW_LAYOUT=$(LAYOUT)/11_final.def VIEW_SPEF=$(VIEWS)/extracted/frltx.spef $(EXTRACT) flow/view_parasitics.tcl \
+	> $(LAYOUT)/logs/view_parasitics.log 2>&1 \
+	|| { tail -20 $(LAYOUT)/logs/view_parasitics.log; echo "views: parasitics FAILED"; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	echo "views: timing model and parasitics at the $$corner corner"; \
-	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(ROUTE_CHECK) flow/view_timing.tcl > $(LAYOUT)/logs/view_timing_$$corner.log 2>&1 \
+	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_EXTRACTED=$(VIEWS)/extracted/frltx.spef \
+	$(ROUTE_CHECK) flow/view_timing.tcl > $(LAYOUT)/logs/view_timing_$$corner.log 2>&1 \
 	|| { tail -20 $(LAYOUT)/logs/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
 	done
 	@for mode in $(VIEW_MODES); do \
@@ -405,6 +410,59 @@ probe_writer: views
 	|| { tail -5 $(PROBE)/$$name.log; exit 1; }; \
 	grep -E "^view_probe_writer_derate: (largest|apb_prdata\[4\] )" $(PROBE)/$$name.log; \
 	done
+
+# Correlation of the views with sign-off on the read enable's path
+# The router's timer and the OpenROAD timer (the sign-off's) each time the read enable's new path
+# through the spare AO22 on the router's own extraction (the views' parasitics up to release 2.1)
+# and on the views' SPEF, the router's timer also with the inputs of a gate that carry one signal
+# timed one by one and with the libraries read in the sign-off timer's order. Each run prints the
+# AO22's arcs and one result line; the summary sets them side by side with the sign-off's slack.
+CORRELATE := build/correlate
+CORRELATE_RUNS := \
+	router_extraction:router:router:flow_order: \
+	router_extraction_one_by_one:router:$(CORRELATE)/router.spef:flow_order:tools/joint_inputs_off.tcl \
+	router_extraction_openroad:openroad:$(CORRELATE)/router.spef:flow_order: \
+	views:router:$(VIEWS)/frltx_slow.spef:flow_order: \
+	views_one_by_one:router:$(VIEWS)/frltx_slow.spef:flow_order:tools/joint_inputs_off.tcl \
+	views_openroad:openroad:$(VIEWS)/frltx_slow.spef:flow_order: \
+	views_one_by_one_signoff_order:router:$(VIEWS)/frltx_slow.spef:signoff_order:tools/joint_inputs_off.tcl
+
+.PHONY: correlate
+
+correlate: views
+	@rm -rf $(CORRELATE)
+	@mkdir -p $(CORRELATE)/liberty
+	@for flavour in RVT LVT SLVT; do \
+	lib=asap7sc7p5t_SEQ_$${flavour}_SS_nldm_220123.lib; \
+	sed '/^\s*when : "(ENA) + (!ENA \* SE)";\s*$$/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(CORRELATE)/liberty/$$lib; \
+	removed=$$(( $$(wc -l < $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib) - $$(wc -l < $(CORRELATE)/liberty/$$lib) )); \
+	[ $$removed -gt 0 ] || { echo "correlate: no ICG condition removed from $$lib"; exit 1; }; \
+	echo "correlate: $$lib copied without its $$removed ICG conditions, for the OpenROAD timer"; \
+	done
+	@for run in $(CORRELATE_RUNS); do \
+	IFS=: read -r label timer spef order setup <<< "$$run"; \
+	echo "correlate: $$label, $$timer timer, parasitics $$spef, libraries in $$order"; \
+	if [ "$$timer" = router ]; then command="$(ROUTE_TEST)"; copies=""; \
+	else command="$(OPENROAD_TIMER)"; copies=$(CORRELATE)/liberty; fi; \
+	CORR_SEQ_COPIES=$$copies CORR_TIMER=$$timer CORR_LABEL=$$label CORR_SPEF=$$spef CORR_LIB_ORDER=$$order CORR_SETUP=$$setup \
+	CORR_WORK=$(CORRELATE) CORR_LAYOUT=$(LAYOUT)/11_final.def \
+	$$command scripts/view_correlate_arc.tcl > $(CORRELATE)/$$label.log 2>&1 \
+	|| { tail -5 $(CORRELATE)/$$label.log; echo "correlate: $$label FAILED"; exit 1; }; \
+	grep -q "^view_correlate_arc: RESULT $$label " $(CORRELATE)/$$label.log \
+	|| { echo "correlate: $$label gave no result line"; exit 1; }; \
+	done
+	@echo "correlate: results"
+	@grep -h "^view_correlate_arc: RESULT" $(addprefix $(CORRELATE)/,$(addsuffix .log,$(foreach run,$(CORRELATE_RUNS),$(firstword $(subst :, ,$(run))))))
+	@grep -h "^view_correlate_arc: .* share net" $(CORRELATE)/views.log
+	@echo "correlate: the AO22's arcs on the views' SPEF, router's timer (table, added for inputs that switch together) | OpenROAD timer"
+	@awk -f scripts/arc_table.awk $(CORRELATE)/views.log > $(CORRELATE)/arcs_router.txt
+	@awk -f scripts/arc_table.awk $(CORRELATE)/views_openroad.log > $(CORRELATE)/arcs_openroad.txt
+	@paste -d'|' $(CORRELATE)/arcs_router.txt $(CORRELATE)/arcs_openroad.txt
+	@python3 scripts/spef_compare.py router $(CORRELATE)/router.spef views $(VIEWS)/frltx_slow.spef
+	@report=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/report.json; \
+	if [ -f $$report ]; then \
+	python3 -c 'import json,sys; f=json.load(open(sys.argv[1]))["figures"]; print("correlate: sign-off setup slack, func at SS: %.1f ps" % (1000 * f["setup_slack_func_SS_ns"]))' $$report; \
+	else echo "correlate: no sign-off report at $$report, so no sign-off slack to set beside"; fi
 
 # Sign-off of the release
 # Release 2.0's layout is built first and checked against its digest, since the ECO starts from it

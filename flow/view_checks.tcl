@@ -40,9 +40,14 @@ proc unannotated_loads {} {
     set missing {}
     set listed 0
     foreach line [split $annotation \n] {
-        if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+        if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
         incr listed
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+        # A driver is a cell's output pin or the block's input port, whose name has no divider.
+        if {[string first / $name] >= 0} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } else {
+            set net [get_nets -quiet -of_objects [get_ports $name]]
+        }
         if {$net eq ""} continue
         set loads [get_pins -quiet -of_objects $net -filter direction==input]
         set outputs [get_ports -quiet -of_objects $net -filter direction==output]

@@ -46,11 +46,19 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports {frl_rst_n pix_rst_n apb_rst_n}]
 source $platform/setRC.tcl
 
-# Extract the routed wires
-# Extraction stops on a connection fault, so a hand-off SPEF comes only from a layout without one.
+# Check the routed wires, and take the hand-off parasitics
+# The router's extraction stops on a connection fault, so a hand-off SPEF comes only from a layout
+# without one. Its values are not handed off: the SPEF is the OpenROAD extractor's, written by
+# flow/view_parasitics.tcl with the kit's rules, which agrees with the sign-off's extraction where the
+# router's own gives 8.7% more wire capacitance. The rules file holds one model, so each corner's file
+# is a copy of the one extraction.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $views/frltx_$corner.spef
-puts "views: wrote $views/frltx_$corner.spef"
+set extracted $::env(VIEW_EXTRACTED)
+if {![file exists $extracted] || [file size $extracted] == 0} {
+    error "views: $extracted is missing or empty"
+}
+file copy -force $extracted $views/frltx_$corner.spef
+puts "views: wrote $views/frltx_$corner.spef from $extracted"
 
 # Annotate the timer from the written file
 # Extraction alone leaves the timer without wires, so the model is timed from the SPEF as written.
