@@ -445,3 +445,42 @@ reasoned about only.
      - Shift is unchanged, and in capture every stuck-at fault of the AO22 and the inverter can be set
        and seen at the enable flop.
      - scan through every chain of the ECO netlist (tests/scan)
+
+Release 2.1 rebuild review
+--------------------------
+
+Release 2.1 was rebuilt from a fresh clone of 9d86998 and read against the requirements' rules for a
+change asked for as an ECO. Both findings were worked by runs (run 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - rtl/ held release 2.1's changed line, so the checkout's RTL was not that of the base layers it
+       ships, the flow from synthesis built a layout that was neither release, and release 2.0's
+       layout came only from the repository's history. The requirements keep the frozen design's RTL
+       and scripts as they are and carry an ECO's RTL change as a patch in eco/.
+     - major
+     - rtl/ is release 2.0's RTL again, byte for byte; the change is eco/read_enable.patch, applied by
+       make to a copy that release 2.1's synthesis, sign-off configuration, read enable test and
+       four-state checks read. The flow builds release 2.0's layout from the checkout and checks its
+       digest before the ECO starts.
+     - a fresh clone's ``make signoff``: release 2.0's layout to 54874c7a..., the ECO layout to
+       7a302ca4...; CI runs the bench on rtl/ and on the patched copy
+   * - E2
+     - The views' flat timing gave the read enable's path 25.0 ps less setup slack than sign-off, and
+       the cause of 10.3 ps of it, on one cell, had not been found.
+     - minor
+     - Two causes found by runs: the router's timer times the spare AO22's A1 and B1, which share a
+       net, as switching together (10.3 ps on the path; a timer model, listed in the integration
+       notes), and the router's own extraction gave 8.7% more wire capacitance than the OpenROAD
+       extractor that sign-off's figures agree with (14.3 ps). The views' SPEF now comes from the
+       OpenROAD extractor. Equal input slew, load, library cell and library order were tested and
+       ruled out.
+     - ``make correlate``; ``make test_views`` (sign-off slacks within 20 ps)

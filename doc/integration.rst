@@ -3,8 +3,9 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. The views and every figure below are those of release 2.1, run 12 of the run
-records, unless a row names another source. Release 2.1 is a metal-only ECO on release 2.0, which kept
+interface description. The views and every figure below are those of release 2.1, run 13 of the run
+records (the layout of run 12, with the views' SPEF from the OpenROAD extractor), unless a row names
+another source. Release 2.1 is a metal-only ECO on release 2.0, which kept
 release 1.1's outline, pins and pin order, so it drops into release 1.1's place in the SoC unchanged.
 Inside, it gates each macro clock pin, reads the packet buffer only when its data may have changed, and
 carries spare cells.
@@ -43,7 +44,8 @@ each of them against the routed layout.
      - the final netlist, by the equivalence checker
    * - parasitics
      - ``frltx_slow.spef``, ``frltx_typical.spef``, ``frltx_fast.spef``
-     - for flat timing of the top
+     - for flat timing of the top; one extraction by the OpenROAD extractor with the kit's rules file,
+       which holds one model, so the three files are the same
      - every loaded driver annotated, every routed net present
    * - constraints
      - ``frltx_func.sdc``, ``frltx_shift.sdc``, ``frltx_capture.sdc``
@@ -54,6 +56,22 @@ each of them against the routed layout.
      - ``frltx_pins.txt``
      - each pin's edge, position, layer and name, in order along its edge
      - the routed DEF
+
+Parasitics
+----------
+
+The SPEF comes from the OpenROAD extractor with the kit's rules file and cut resistances, run on the
+routed DEF (``make views``). Up to release 2.1's first views it came from the router's own extraction,
+which gives the same layout 8.7% more wire capacitance in total (per net a median of 15% more, from
+4% to 42% between the 5th and 95th percentiles) and 2% less resistance. On the read enable's path that
+was 14.3 ps of setup slack at SS. With the OpenROAD extractor's file, the OpenROAD timer gives the
+path the signed-off 107.2 ps, and the router's timer 107.3 ps when it times the inputs of a gate one
+by one (run 13, ``make correlate``). The router's timer times inputs of a gate that carry one signal as
+switching together unless told otherwise, and the OpenROAD timer does not: on the spare AO22 of the
+read enable, whose A1 and B1 share a net, that adds 9.9 to 10.7 ps on each falling arc and 4.0 ps on
+each rising arc, and 10.3 ps on the path. A top that times the block in a timer that models joint
+switching reads 97.0 ps on that path. The router's timer writes the timing models with its default,
+joint switching.
 
 Placement and pins
 ------------------
@@ -96,18 +114,18 @@ Clocks
      - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 161.2 to 191.0 ps
-     - 99.4 to 125.1 ps
+     - 160.7 to 190.2 ps
+     - 99.3 to 124.9 ps
      - 163.4 / 103.7 ps
    * - pix_clk
      - 1.6835 ns
-     - 177.8 to 217.9 ps
-     - 110.1 to 146.1 ps
+     - 178.3 to 217.6 ps
+     - 110.5 to 146.0 ps
      - 184.3 / 116.6 ps
    * - apb_clk
      - 5.000 ns
-     - 93.5 to 100.4 ps
-     - 59.7 to 63.5 ps
+     - 93.5 to 99.9 ps
+     - 59.7 to 63.3 ps
      - 91.6 / 58.3 ps
    * - scan_clk
      - 10.000 ns
@@ -120,9 +138,9 @@ registers through the clock controller's PLL gate. They are measured by ``make m
 corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
 145 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
 phase of at least 2,495.1 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
-an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 2.8 ps after the
-flops' mean in frl_clk and 6.4 ps before it in pix_clk. Skew is 23.6 ps (frl_clk) and 40.1 ps (pix_clk) at SS,
-and 21.7 and 36.0 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
+an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 3.8 ps after the
+flops' mean in frl_clk and 6.1 ps before it in pix_clk. Skew is 22.9 ps (frl_clk) and 39.3 ps (pix_clk) at SS,
+and 21.3 and 35.6 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
 the display pipe's tree to pix_clk's mean arrival.
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes
@@ -161,12 +179,13 @@ inside the block. Minimum delays are 0 ps.
 The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
 arc in the models, because their bound ignores clock latency and an arc against the clock pin would
 subtract it. Apply the bound of the table at the top. Checked against flat timing of the routed block,
-every port's arcs agree within the check's tolerance except at six output sides, which read up to
-0.45 ps less slack than flat timing (apb_prdata[16] hold at SS, 0.08 ps beyond its tolerance), with
-``pkt_tready`` and ``vid_ready`` setup among them. The model is pessimistic there, so a top that times the
-block from its models is safe on those sides (run 12). Inside the block, the views' flat timing gives the
-packet buffer's read enable path 25.0 ps less setup slack at SS than sign-off (82.2 against 107.2 ps),
-which does not reach a port.
+every port's arcs agree within the check's tolerance except at eight output sides, which read up to
+0.44 ps less slack than flat timing (``vid_ready`` setup at FF, 0.14 ps beyond its tolerance), with
+apb_prdata[16] and apb_prdata[17] and ``pkt_tready`` among them. The model is pessimistic there, so a
+top that times the block from its models is safe on those sides (run 13). Inside the block, the views'
+flat timing in the router's timer gives the packet buffer's read enable path 10.3 ps less setup slack
+at SS than sign-off (97.0 against 107.2 ps), all of it the joint switching above, which does not reach
+a port.
 
 Reset behaviour
 ---------------
@@ -226,8 +245,8 @@ Estimates
 ---------
 
 The register files have a typical timing view only, which the constraints derate by 10% either way at
-every corner. The read and write paths of the register files (setup +211.0 ps on the read path into the
-unpacker at SS, hold +30.3 ps into the packet buffer at FF, from ``make paths``), the macros' share of
+every corner. The read and write paths of the register files (setup +220.8 ps on the read path into the
+unpacker at SS, hold +25.3 ps into line buffer macro 7 at FF, from ``make paths``), the macros' share of
 power (38.1 mW) and the IR drop that follows from it are therefore estimates.
 
 Shared definitions

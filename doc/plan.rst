@@ -694,8 +694,11 @@ routed again, are ten:
      - each loses a spare input; the four of the AO22 are its own tie cells' nets and keep no load, the
        inverter's is the group's tie net
 
-In the RTL the change is the one line of ``read_enable``'s next state, so that sign-off's equivalence
-checks prove the ECO layout against it. In release 2.0's workload that enable reads 105 times in
+In the RTL the change is the one line of ``read_enable``'s next state. rtl/ keeps release 2.0's RTL, so
+that the flow from synthesis rebuilds release 2.0's layout, and the line is the patch
+eco/read_enable.patch, which make applies to a copy of rtl/ in build/eco/rtl. Sign-off's equivalence
+checks prove the ECO layout against the synthesised copy, and its bench, coverage and mutants, the
+read enable test and the four-state checks of the change run on the copy. In release 2.0's workload that enable reads 105 times in
 18,735 cycles (an RTL run of the bench's workload test), against 17,669.
 
 The formatter already gates three of its own register banks, its accumulator among them. No other

@@ -1,7 +1,7 @@
 # Hand-off parasitics of the routed block
 # Run by the OpenROAD extractor (EXTRACT in the tools' make include), which reads the kit's rules
 # file as the sign-off's extraction does. The router's own extraction gives 8.7% more wire
-# capacitance on release 2.1's layout (doc/integration.rst, Parasitics), which made the views
+# capacitance on release 2.1's layout (integration notes, section Parasitics), which made the views
 # pessimistic against the signed-off slacks. The rules file holds one model, so one file serves
 # every corner.
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 12. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 13. Area is the standard-cell area without
 macros.
 
 The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 2.1 (run
@@ -18,7 +18,9 @@ multiplexer on release 1.0's layout. Release 2.0 (runs 10 and 11) lifts the free
 release 1.1's power report, gates the macro clock pins, folds ECO 1 into the RTL, and is laid out anew
 from synthesis in release 1.1's outline and pins. Release 2.1 (run 12) lifts it for the packet buffer's
 read enable alone, on the grounds of release 2.0's power report, and builds that change as ECO 2 on
-release 2.0's layout from two spare cells.
+release 2.0's layout from two spare cells. Run 13 rebuilds it in the ECO form, with rtl/ back at
+release 2.0's RTL and the change as a patch in eco/, and takes the views' SPEF from the OpenROAD
+extractor.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,13 @@ release 2.0's layout from two spare cells.
      - 0
      - 24,365 cells, 52.5%, 46.1 mW, 10 nets rerouted
      - `Release 2.1 <12-release-2.1.rst>`_
+   * - 13
+     - 5a203e1, fresh clone, release 2.1 in the ECO form
+     - release 2.0's layout from this checkout to its digest, ECO 2 on it, sign-off, own scripts, correlation of the views, SIGNOFF PASS with the release bars
+     - +107.2, worst of all clocks
+     - 0
+     - +15.9 (shift, FF)
+     - 0
+     - 0
+     - 24,365 cells, 52.5%, 46.1 mW, 10 nets rerouted
+     - `Release 2.1 in the ECO form <13-eco-form.rst>`_

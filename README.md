@@ -6,14 +6,18 @@ with Reed-Solomon parity, and sends them to the four-lane PHY at the east edge a
 the 1.0 GHz link clock. The block is RTL in SystemVerilog, laid out flat in ASAP7 with ten two-clock SRAM
 macros, in three modes: functional, scan shift and at-speed capture.
 
-This README describes **release 2.1**, commit f045048: release 2.0's routed layout with ECO 2, a
-metal-only change that reads the packet buffer only when its rows or their contents may have changed.
+This README describes **release 2.1**: release 2.0's routed layout with ECO 2, a metal-only change
+that reads the packet buffer only when its rows or their contents may have changed. Its layout is that
+of commit f045048 (DEF digest 7a302ca4...). From commit 6fb686a on, the repository holds it in the ECO
+form: rtl/ is release 2.0's RTL, byte for byte, the read enable's change is the patch
+eco/read_enable.patch, `make` from synthesis builds release 2.0's layout from the checkout, and
+`make eco` builds release 2.1's on it, with no use of the repository's history.
 Two spare cells of release 2.0 build the new read enable, and only the ten nets whose pins change are
 routed again, so every cell, place and fill cell and the base layers stay as in release 2.0. The
 workload's power falls from 51.1 mW to 46.1 mW. Release 2.1 is **signed off**: rebuilt from a clean
 checkout, the whole sign-off gives SIGNOFF PASS in all three modes at the slow, typical and fast
 corners, with the release bars and release 2.0's layout as its frozen start, and the project's own
-checks of the specification's targets pass on it. Two checks of the hand-off views are open (below).
+checks of the specification's targets pass on it. One check of the hand-off views is open (below).
 Release 2.0 is commit 1314946, release 1.1 commit 9af3af8 and release 1.0 commit d8ad515.
 
 ![floorplan of the routed layout](runs/layout.png)
@@ -27,8 +31,10 @@ spare groups (black frames) over the registers of each domain, and the two spare
 
 ## Targets and results
 
-Figures from run 12, release 2.1 (commit f045048) rebuilt in a fresh clone, from its sign-off unless a
-row names another source. The run records are in [runs/](runs/README.rst).
+Figures from run 13, release 2.1 rebuilt in the ECO form from a fresh clone of 5a203e1 (the same layout
+as run 12's, commit f045048), from its sign-off unless a row names another source. The own
+measurements read the views' SPEF, which run 13 takes from the OpenROAD extractor, so their figures
+differ from run 12's (runs/13-eco-form.rst lists both). The run records are in [runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
@@ -42,12 +48,12 @@ row names another source. The run records are in [runs/](runs/README.rst).
 | throughput, eight characters every three cycles (2,666 a thousand cycles) | 2,666 | met | bench, workload run |
 | read-to-pin latency at most 14 cycles | 11 cycles for every video character | met | tests/latency |
 | whole 8K 4:2:0 12-bit frame against the model | 4,320 lines and 412 packets intact | met | tests/frame |
-| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture, macros included | 191.0 ps and 217.9 ps at SS, 125.1 ps and 146.1 ps at FF | met | make measure |
-| skew within frl_clk and within pix_clk at most 80 ps, macros included | 23.6 ps and 40.1 ps at SS, 21.7 ps and 36.0 ps at FF | met | make measure |
-| macro clock pins no later than 40 ps after the flops' mean | at most 2.8 ps (frl_clk) and -6.4 ps (pix_clk) after the flops' mean at SS | met | make measure |
-| macro gate enables timed at full rate, the packet buffer's new read enable among them | setup slack at least 399.3 ps at SS (packet buffer read gates 634.0 ps), hold at least 114.0 ps at FF | met | make measure |
+| insertion delay at most 350 ps, frl_clk and pix_clk, func and capture, macros included | 190.2 ps and 217.6 ps at SS, 124.9 ps and 146.0 ps at FF | met | make measure |
+| skew within frl_clk and within pix_clk at most 80 ps, macros included | 22.9 ps and 39.3 ps at SS, 21.3 ps and 35.6 ps at FF | met | make measure |
+| macro clock pins no later than 40 ps after the flops' mean | at most 3.8 ps (frl_clk) and -6.1 ps (pix_clk) after the flops' mean at SS | met | make measure |
+| macro gate enables timed at full rate, the packet buffer's new read enable among them | setup slack at least 416.5 ps at SS (packet buffer read gates 634.4 ps), hold at least 113.0 ps at FF | met | make measure |
 | OCC: two full-width pulses a capture, no truncated pulse | 20 phases of each clock, scan_clk parked and running; on the routed netlist with extracted delays | met | tests/occ, tests/scan, tests/occ_sdf |
-| OCC gate enable timed at full rate | setup and hold slack of at least 123.1 ps at SS and FF | met | make measure |
+| OCC gate enable timed at full rate | setup and hold slack of at least 121.5 ps at SS and FF | met | make measure |
 | SLVT at most 32% of cells | 2.8% | met | make measure |
 | utilisation 52% in a 1.6:1 rectangle, long side east-west | 52.5%, core 134.35 x 83.97 um, 1.600 | met | make measure |
 | outline goal, die area at most 12,200 um2 | 12,170.8 um2, die 138.35 x 87.97 um, release 1.1's | met | sign-off (goals, frozen) |
@@ -81,18 +87,22 @@ against a first estimate of 47,000 placed instances.
 
 ## What is open
 
-- The hand-off timing models miss flat timing of the routed block at six output sides: apb_prdata[16]
-  and apb_prdata[17] hold and `pkt_tready` and `vid_ready` setup at SS, and `pkt_tready` setup at TT and
-  FF, by up to 0.45 ps against derived tolerances of 0.29 to 0.38 ps. Every other port agrees at SS, TT
-  and FF. Release 1.1 had ten APB output sides of the same kind. A derate applied twice, the pin
-  capacitance counted twice and common path pessimism removal were each tested by a run on release 1.1
-  and rejected, and the cause was not found (runs/08-eco-1.rst). The models are pessimistic on the
-  failing sides. The item stands in signoff/pending as `views_port_models`.
-- The views give the new read enable's path 82.2 ps of setup slack at SS, 25.0 ps under sign-off's
-  107.2 ps, beyond the views check's tolerance of 20 ps: the router's timer puts 85.8 ps on the spare
-  AO22 where sign-off puts 75.5 ps, with the same parasitics. The views are pessimistic there
-  (`views_signoff_slacks` in signoff/pending). `make test_views` fails on both items, so `make signoff`
-  ends with an error after every other step has passed.
+- The hand-off timing models miss flat timing of the routed block at eight output sides:
+  apb_prdata[16] and apb_prdata[17] hold and `pkt_tready` setup at SS, `pkt_tready` setup at TT, and
+  apb_prdata[16], apb_prdata[17], `pkt_tready` and `vid_ready` setup at FF, by up to 0.44 ps, 0.006 to
+  0.14 ps beyond derived tolerances of 0.21 to 0.39 ps. Every other port agrees at SS, TT and FF.
+  Release 2.1's views had six such sides on the router's own extraction, and release 1.1 ten APB
+  output sides. A derate applied twice, the pin capacitance counted twice and common path pessimism
+  removal were each tested by a run on release 1.1 and rejected, and the cause was not found
+  (runs/08-eco-1.rst). The models are pessimistic on the failing sides. The item stands in
+  signoff/pending as `views_port_models`; `make test_views` fails on it, so `make signoff` ends with
+  an error after every other step has passed.
+- The router's timer, which writes the timing models and runs the views' own checks, times the inputs
+  of a gate that carry one signal as switching together; the OpenROAD timer, which sign-off uses, times
+  them one by one. On the views it puts 10.3 ps more on the spare AO22, whose A1 and B1 share a net, so
+  its flat timing gives the read enable's path 97.0 ps of setup slack at SS against sign-off's
+  107.2 ps, within the views check's 20 ps (run 13). A top-level timer that models joint switching
+  reads the same.
 - Three mutants survive that no port can show (tb/README.md).
 - The block bench never takes the packet buffer's pointer past 672 characters, so its wraps are tested
   only by tests/read_enable.
@@ -121,16 +131,18 @@ change alone (doc/plan.rst, Packet buffer read enable):
 - `read_enable` now also needs the mapper's `rd_valid` or a low `pkt_ready`. The rows can change only
   on a request or after a reset or flush, and a word read before its commit is read again while
   `pkt_ready` is low, so every read that the mapper uses returns release 2.0's data and the ports
-  behave cycle for cycle as before. The change is one line of rtl/packet_buffer.sv, reviewed with
-  concrete cases (doc/design_review.rst, P1 to P12).
+  behave cycle for cycle as before. The change is one line of the packet buffer, reviewed with
+  concrete cases (doc/design_review.rst, P1 to P12). It is the patch eco/read_enable.patch, which make
+  applies to a copy of rtl/ in build/eco/rtl; rtl/ stays release 2.0's RTL.
 - The ECO stage (flow/eco.tcl, `make eco`) starts from release 2.0's routed database, finds the enable
   flop, its AOI21 and the inverted `pkt_ready` and `rd_valid` nets by query, takes the free spare AO22
   nearest the flop and the spare inverter nearest the AO22 off their tie nets (both in
   `spare_pix_clk_1`), wires them, and routes only the ten nets whose pins change while every other
   net is held fixed. It records each spare, its group and its wire (115.3 and 17.6 um).
-- signoff/frltx_21.toml signs the ECO layout off against the resynthesised RTL, with release 2.0's
-  routed DEF frozen (outline, pins, pin order, base layers) and goals of at most 47 mW, no cell
-  added, removed, moved or resized, and at most ten nets rerouted.
+- signoff/frltx_21.toml signs the ECO layout off against the patched copy and its synthesis (bench,
+  coverage, mutants and equivalence on the copy), with release 2.0's routed DEF frozen (outline, pins,
+  pin order, base layers) and goals of at most 47 mW, no cell added, removed, moved or resized, and at
+  most ten nets rerouted.
 
 | figure | release 2.0 | release 2.1 |
 | --- | --- | --- |
@@ -142,24 +154,26 @@ change alone (doc/plan.rst, Packet buffer read enable):
 | spare cells free / in use | 90 / 0 | 88 / 2 |
 | IR drop | 0.79% | 0.58% |
 
-Signed off: setup, hold, electrical limits, crossings, equivalence with the changed RTL, the frozen
+Signed off: setup, hold, electrical limits, crossings, equivalence with the patched RTL, the frozen
 outline, pins and base layers, routing, DRC, LVS, IR drop, power with its goal, the ECO's goals, the
 bench with coverage and mutants, and the outline goal, by the sign-off command; insertion delay, skew,
 macro lateness, the gates' enables, SLVT share, utilisation, spare cells, the register clock's pulse
 width, the clock controllers' gates and pulses, the macro clock toggles and the read enable's
 characters by the project's own scripts.
 
-To rebuild release 2.1, run `make signoff` in a clone of f045048 with the tools on PATH and the
-repository's history. It rebuilds release 2.0's layout from its commit in build/release20 (`make
-release20`, to its DEF digest 54874c7a...), applies the ECO in build/eco, synthesises the RTL for the
-equivalence checks, signs the ECO layout off (signoff/frltx_21.toml), prints the power split and runs
-the own scripts on it. The views land in build/views: the GDS, the abstract, the Liberty models and
-SPEF of each corner, the netlist, the constraints of each mode and the pin order. The integration
-notes (doc/integration.rst) say how to use them.
+To rebuild release 2.1, run `make signoff` in a clone of this commit (or of 6fb686a and later) with
+the tools on PATH; it needs no history. The flow builds release 2.0's layout from synthesis in
+build/flow and checks its DEF against the published digest 54874c7a... (`make release20`), the ECO
+stage applies ECO 2 to that routed database in build/eco (`make eco`, to release 2.1's digest
+7a302ca4...), make patches and synthesises a copy of the RTL for the equivalence checks, signs the ECO
+layout off (signoff/frltx_21.toml), prints the power split and runs the own scripts on it. The views
+land in build/views: the GDS, the abstract, the Liberty models and SPEF of each corner, the netlist,
+the constraints of each mode and the pin order. The integration notes (doc/integration.rst) say how
+to use them. Commit f045048, where rtl/ held the changed line, rebuilds the same layout with `make
+signoff`, but unpacks release 2.0's commit from the history to do so.
 
-Note that `make` from synthesis (`make final`, `make gds`) on release 2.1's RTL builds a new
-implementation in build/flow, which is not the release: only `make eco` on release 2.0's rebuilt
-layout gives release 2.1's layout.
+`make` from synthesis (`make final`, `make gds`) builds release 2.0's layout, and `make eco` release
+2.1's on it.
 
 ## Release 2.0
 
@@ -202,7 +216,8 @@ To rebuild release 2.0 and sign it off, run `make signoff` in a clone of 1314946
 PATH and the repository's history. It rebuilds release 1.1's layout from its commit in build/release11
 (its own flow and ECO, with eight router threads), then release 2.0 from synthesis in build/flow, signs
 it off (signoff/frltx.toml of that commit) and runs the own scripts on it (runs/11-release-2.0.rst).
-Release 2.1's `make release20` builds only its layout, to the same DEF.
+This checkout's `make release20` builds the same layout from synthesis, without the history, and
+checks its digest; release 2.0's own sign-off freezes release 1.1's layout, which needs the history.
 
 ## Release 1.1
 
@@ -250,23 +265,26 @@ DEF and signs it off again. To rebuild it, run `make signoff` in a clone of d8ad
 
 ## Using it
 
-`make signoff` rebuilds release 2.0's layout from its commit, the ECO layout of release 2.1 and its
+`make signoff` builds release 2.0's layout from synthesis, the ECO layout of release 2.1 and its
 hand-off views (`make views`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and the
 pin order, in build/views), signs release 2.1 off, prints the power split (`make power_split`), and runs
 the checks of the views (`make test_views`), the project's own measurements (`make measure`), the limiting
 paths (`make paths`) and the own tests that need the routed layout (`make test_measure`,
 `make test_scan_final`, `make test_macro_clocks`, `make test_xcheck_final`, `make test_occ_sdf`,
-`make test_frame`). `make release11` rebuilds release 1.1's layout from its commit.
-`make probe_writer` repeats the port-model writer's derate run.
+`make test_frame`). `make release11` rebuilds release 1.1's layout from its commit, which needs the
+repository's history, as do release 1.1's and 1.0's own builds (clones of 9af3af8 and d8ad515).
+`make probe_writer` repeats the port-model writer's derate run, and `make correlate` times the read
+enable's path in the router's and the OpenROAD timer on both extractions (run 13).
 
-The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks, the
+The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks on
+rtl/ and its lock, design and bench checks on the patched copy of release 2.1, the
 flow from synthesis through detailed placement, equivalence of the placed netlist with the RTL, early
 sign-off of the placed design in all three modes, the floorplan check and the project's own tests.
 `.ci/run` installs what it needs and calls it.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off), the synthesis tool, the router,
 the simulator and the equivalence checker named in [tools/README.rst](tools/README.rst), Verilator for
-the bench, and OpenROAD and KLayout for layout pictures. `FLOW_HOME` must point to the flow's platforms, which hold the
+the bench, OpenROAD for the hand-off SPEF, the correlation probe and layout pictures, and KLayout. `FLOW_HOME` must point to the flow's platforms, which hold the
 ASAP7 kit. `build/` holds every result and is rebuilt from the committed files.
 
 | folder | contents |
