@@ -67,6 +67,15 @@ minutes)::
     figures: ... synth_cells=17989 ... power_mw=46.108 period_ns=1 setup_slack_ns=0.10723 hold_slack_ns=0.015874 ...
     SIGNOFF PASS frltx_21: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+A second fresh clone, of 790a21b (this record's commit, after the measurement test's fix), repeated
+``make signoff`` (41 minutes): release 2.0's layout and the ECO layout came out with the same two
+digests, sign-off gave SIGNOFF PASS frltx_21 with 30 checks, power 46.108 mW, and every own script
+passed except ``make test_views`` (the eight port-model sides, 20 passed, 3 failed); ``make
+test_measure`` passed (17 passed, 0 failed). ``signoff run signoff/frltx_21.toml --release`` on it
+gave SIGNOFF PASS with 30 checks, lock, frozen (4 of 4), goals (8 of 8) and record (17 of 17)
+included (15 minutes). CI (``.ci/run`` on a clean clone of 790a21b, empty HOME): 7 passed, 0 failed,
+838 s, with ``signoff_design_21`` among the steps.
+
 The ECO form
 ------------
 

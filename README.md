@@ -34,7 +34,9 @@ spare groups (black frames) over the registers of each domain, and the two spare
 Figures from run 13, release 2.1 rebuilt in the ECO form from a fresh clone of 5a203e1 (the same layout
 as run 12's, commit f045048), from its sign-off unless a row names another source. The own
 measurements read the views' SPEF, which run 13 takes from the OpenROAD extractor, so their figures
-differ from run 12's (runs/13-eco-form.rst lists both). The run records are in [runs/](runs/README.rst).
+differ from run 12's (runs/13-eco-form.rst lists both). A second fresh clone, of 790a21b, gave the same
+digests, SIGNOFF PASS and own results, with the measurement test passing. The run records are in
+[runs/](runs/README.rst).
 
 | target (specification) | result | status | from |
 | --- | --- | --- | --- |
