@@ -193,7 +193,9 @@ Reset behaviour
 The reset pins are asynchronous and may be asserted at any time. Each is released inside the block
 through a two-stage synchroniser of its own domain, so the top may release it at any time too.
 ``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` fall as soon as their
-domain's reset is asserted, with or without a clock. After a pix_clk reset, ``vid_ready`` and
+domain's reset is asserted, with or without a clock. The block's registers take a reset on an edge of
+their own clock, and the other domains learn of it from those registers, so run a domain's clock for at
+least two of its cycles after you assert its reset. After a pix_clk reset, ``vid_ready`` and
 ``pkt_tready`` stay low until the configuration copy has arrived from the APB domain. While ``test_mode``
 is high, the reset pins reach the registers directly, so that the tester controls them.
 
@@ -234,7 +236,7 @@ the flops follows the placement, and the routed netlist is the reference for pat
 
 In an at-speed capture the block's clock controller passes exactly two full-width pulses of that
 domain's PLL clock. ``scan_en`` passes a two-stage synchroniser on the PLL clock and a count of eight, so
-the pulses are the 11th and 12th rising edges after the first edge that samples ``scan_en`` low, or one
+the pulses are the 10th and 11th rising edges after the first edge that samples ``scan_en`` low, or one
 edge later when the fall arrives close to an edge. Raise ``scan_en`` again no earlier than 16 cycles of
 that PLL clock after it fell. The pulse count and width are checked by the pulse test at zero delay and on
 the routed netlist with extracted delays at SS and FF (widths 0.508 and 0.851 ns at SS, 0.503 and

@@ -2,7 +2,7 @@ Interface
 =========
 
 This is what you can see at the ports and registers of ``frltx``. The function behind it is given in the
-plan (doc/plan.rst).
+plan.
 
 Ports
 -----
@@ -95,9 +95,12 @@ APB port
 ~~~~~~~~
 
 The slave follows APB3. A transfer completes in the access phase in the cycle with ``apb_pready`` high.
-Reads and writes of status and control complete with no wait state. A write to a configuration register
-(``LINK``, ``VIDEO``, ``WIDTH``, ``PACE`` and ``CTRL``) waits while a configuration copy is in flight to
-either fast domain, which takes a few cycles of the slower of apb_clk and the domain's clock.
+Reads, and writes to any register but the five configuration registers, complete with no wait state. A
+write to a configuration register (``LINK``, ``VIDEO``, ``WIDTH``, ``PACE`` and ``CTRL``) waits while a
+configuration copy is in flight to either fast domain, which takes a few cycles of the slower of apb_clk
+and the domain's clock. A ``CTRL`` write also waits for the copies not yet sent, and the configuration write
+after it waits until both domains have taken its copy. A domain held in reset takes no copy, so no write
+waits for it.
 ``apb_pslverr`` is high with ``apb_pready`` for an unmapped address, a write to a read-only register, a
 write to ``LINK``, ``VIDEO``, ``WIDTH`` or ``PACE`` while ``CTRL.link_enable`` is set, and a write of the
 reserved depth. A refused write changes nothing. ``apb_paddr[1:0]`` is ignored.
@@ -156,8 +159,9 @@ Registers
      - 0
 
 Unused bits read as zero. ``STATUS`` and ``ERRORS`` are copied from the frl and pix domains through
-synchronisers, so they follow an event after a few cycles. The counters of ``ERRORS`` are cleared by a pix
-reset. In 4:4:4, 4:2:2 and 4:2:0 a width of at most 16,380 pixels is supported, and in DSC mode up to
+synchronisers, so they follow an event after a few cycles. They follow their domains, so an apb reset alone
+does not clear them. The counters of ``ERRORS`` are cleared by a pix reset, read as zero while it is
+asserted, and after an event move by one count a pix_clk cycle until they reach the count. In 4:4:4, 4:2:2 and 4:2:0 a width of at most 16,380 pixels is supported, and in DSC mode up to
 65,535 bytes.
 
 Where requests meet
@@ -170,6 +174,12 @@ Where requests meet
      - outcome
    * - a configuration write while a copy is in flight
      - the write waits, then completes, and a new copy carries it
+   * - writes to ``LINK``, ``VIDEO``, ``WIDTH`` and ``PACE`` on consecutive transfers
+     - they complete with no wait state once the copies before them have been taken, and share one copy
+   * - a ``CTRL`` write on the transfer before or after another configuration write
+     - the ``CTRL`` write and the write after it wait, so that each ``CTRL`` write has a copy of its own
+   * - a configuration write while the frl or pix domain is held in reset
+     - the write completes within a few cycles, and the domain takes the values when its reset ends
    * - ``CTRL.link_enable`` set while a flush is in progress
      - the link starts when the flush has closed
    * - ``CTRL.link_enable`` cleared and set again at once

@@ -143,6 +143,10 @@ A line of the wrong length damages only itself:
 - Beats past the configured number are dropped up to ``vid_eol``, and a long line is counted.
 - A ``vid_sol`` inside a line ends that line as a short one (padded and counted), and starts the next.
 - Beats outside a line are dropped and not counted.
+- A line closed at its configured count without ``vid_eol`` and followed at once by a ``vid_sol`` beat
+  counts nothing.
+- With ``WIDTH`` 0 a line has no characters: its first beat starts and closes it, and the beats after it up
+  to ``vid_eol`` count one long line.
 
 After a pix reset, a flush or a link disable, the formatter drops beats until a ``vid_sol`` beat with
 ``vid_sof``.
@@ -405,8 +409,8 @@ flush starts another when the first has closed.
        closes. After the reset the frl domain takes a fresh configuration copy, and the link starts again
        with SR if ``CTRL.link_enable`` is set.
    * - ``apb_rst_n``
-     - ``apb_pready`` falls at once, and the registers return to their reset values, which disable the
-       link. After the reset both domains take a copy of the reset values, so the link stops and flushes.
+     - ``apb_pready`` falls at once, and the configuration registers return to their reset values, which
+       disable the link. ``STATUS`` and ``ERRORS`` keep following their domains. After the reset both domains take a copy of the reset values, so the link stops and flushes.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -417,10 +421,16 @@ high, and the other domain takes them when the synchronised request rises. A cop
 write to a configuration register and when a domain asks for one at the end of its reset. A configuration
 write waits (``apb_pready`` low) while a copy is in flight. Lane count, video format and width, and pacing
 change only while the link is disabled, and a write to them while it is enabled is refused with
-``apb_pslverr``. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress, and stops
+``apb_pslverr``. A ``CTRL`` write waits until the copies of earlier writes have been taken, and the next
+configuration write waits until both domains have taken the ``CTRL`` write's copy, so the frl domain sees
+every change of ``link_enable`` and stops the link before a new lane count arrives. Each domain passes a
+flag that is low in its reset to the apb side, which drops the domain's copy and its request while the flag
+is low, so no write waits for a domain in reset. A domain takes a copy only on a request that rises after
+its reset, and acknowledges without taking one that was already high, then asks for a fresh copy. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress, and stops
 only when the copy clears it or the frl domain is reset. A flush does not stop a running link. Every
-accepted configuration write sends a copy to both domains, and writes on consecutive transfers share one
-copy. ``WIDTH`` keeps all 16 bits, and bits 1:0 read and copy as zero unless the format is DSC.
+accepted configuration write sends a copy to both domains. Writes to ``LINK``, ``VIDEO``, ``WIDTH`` and
+``PACE`` on consecutive transfers share one copy, since a copy starts only when no configuration write
+can complete in the next two cycles. ``WIDTH`` keeps all 16 bits, and bits 1:0 read and copy as zero unless the format is DSC.
 
 Clocks
 ------
@@ -451,7 +461,10 @@ Clocks
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other. Every crossing between them goes through a
 ``cdc_sync``: single control bits directly, pointers and counters as Gray code, and configuration words as
-data held stable under a synchronised request. In the constraints each crossing keeps a
+data held stable under a synchronised request. The error counts cross from registers that step one count
+a pix_clk cycle towards each count, so their Gray code changes one bit at a time. These registers hold
+through a pix reset and are cleared in the first cycle after it, while the apb side still reads ``ERRORS``
+as zero, and it reads them again one apb_clk cycle after the pix domain's flag has passed its synchroniser. In the constraints each crossing keeps a
 ``set_max_delay -ignore_clock_latency`` bound of one period of the faster clock and a hold false path,
 written between the two clocks, so that paths under one clock are never excepted.
 

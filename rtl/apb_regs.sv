@@ -58,6 +58,7 @@ module apb_regs
   logic        is_read_only;
   logic        refused;
   logic        config_access;
+  logic        is_ctrl;
   logic        waits;
   logic        respond;
   logic        commit;
@@ -72,28 +73,47 @@ module apb_regs
   logic        pix_ack_sync;
   logic        frl_ask_sync;
   logic        pix_ask_sync;
+  logic        frl_live_sync;
+  logic        pix_live_sync;
   logic        frl_busy;
   logic        pix_busy;
   logic        frl_start;
   logic        pix_start;
+  logic        solo_q;
 
   // copy handshakes, destination side
   logic        frl_req_sync;
   logic        frl_ack_q;
   logic        frl_ask_q;
+  logic        frl_armed_q;
+  logic        frl_live_q;
   logic        frl_capture;
   logic        pix_req_sync;
   logic        pix_ack_q;
   logic        pix_ask_q;
+  logic        pix_armed_q;
+  logic        pix_live_q;
   logic        pix_capture;
 
   // status
   logic [1:0]  status_sync;
+  logic [7:0]  drops_sent_q;
+  logic [7:0]  short_sent_q;
+  logic [7:0]  long_sent_q;
   logic [7:0]  drops_gray_q;
   logic [7:0]  short_gray_q;
   logic [7:0]  long_gray_q;
   logic [23:0] errors_gray_sync;
+  logic        errors_live_q;
+  logic [23:0] errors_count;
   logic [23:0] errors_value;
+
+  // Gray code of the count after this one
+  function automatic logic [7:0] gray_next(input logic [7:0] count);
+    logic [7:0] next;
+    next = count + 8'd1;
+    gray_next = next ^ (next >> 1);
+  endfunction
 
   // Width bits 1:0 count only for DSC bytes
   assign width_value = {width[15:2], (format == FORMAT_DSC) ? width[1:0] : 2'b00};
@@ -102,7 +122,8 @@ module apb_regs
   assign index        = apb_paddr[11:2];
   assign mapped       = index <= REG_ERRORS;
   assign is_locked    = index == REG_LINK || index == REG_VIDEO || index == REG_WIDTH || index == REG_PACE;
-  assign is_config    = is_locked || index == REG_CTRL;
+  assign is_ctrl      = index == REG_CTRL;
+  assign is_config    = is_locked || is_ctrl;
   assign is_read_only = index == REG_ID || index == REG_STATUS || index == REG_ERRORS;
 
   // refused transfers
@@ -111,9 +132,12 @@ module apb_regs
                    (apb_pwrite && is_locked && link_enable) ||
                    (apb_pwrite && index == REG_VIDEO && apb_pwdata[5:4] == 2'b11);
 
-  // A configuration write waits while either copy is in flight
+  // Configuration writes wait for the copies in flight
+  // A CTRL write also waits for the copies still to be sent, and the next configuration write waits for
+  // the CTRL write's own copy, so that a change of link_enable never shares a copy with another write.
   assign config_access = apb_psel && apb_pwrite && mapped && is_config;
-  assign waits         = config_access && !refused && (frl_busy || pix_busy);
+  assign waits         = config_access && !refused &&
+                         (frl_busy || pix_busy || solo_q || (is_ctrl && (frl_pending_q || pix_pending_q)));
   assign respond       = apb_psel && !(apb_penable && pready_q) && !waits;
   assign commit        = apb_psel && apb_penable && pready_q && apb_pwrite && !pslverr_q;
 
@@ -182,17 +206,21 @@ module apb_regs
   end
 
   // handshake returns into apb
-  cdc_sync #(.WIDTH(4), .STAGES(2)) u_copy_sync (
+  cdc_sync #(.WIDTH(6), .STAGES(2)) u_copy_sync (
     .clk (apb_clk),
-    .d   ({frl_ack_q, pix_ack_q, frl_ask_q, pix_ask_q}),
-    .q   ({frl_ack_sync, pix_ack_sync, frl_ask_sync, pix_ask_sync})
+    .d   ({frl_ack_q, pix_ack_q, frl_ask_q, pix_ask_q, frl_live_q, pix_live_q}),
+    .q   ({frl_ack_sync, pix_ack_sync, frl_ask_sync, pix_ask_sync, frl_live_sync, pix_live_sync})
   );
 
   // A copy is in flight from its request until the acknowledge has fallen
-  assign frl_busy  = frl_req_q || frl_ack_sync;
-  assign pix_busy  = pix_req_q || pix_ack_sync;
-  assign frl_start = (frl_pending_q || frl_ask_sync) && !frl_busy && !config_access;
-  assign pix_start = (pix_pending_q || pix_ask_sync) && !pix_busy && !config_access;
+  // A domain in reset takes no copy, and asks for a fresh one when its reset ends, so its copy is dropped
+  // and no write waits for it.
+  assign frl_busy  = frl_live_sync && (frl_req_q || frl_ack_sync);
+  assign pix_busy  = pix_live_sync && (pix_req_q || pix_ack_sync);
+
+  // Start a copy only where no configuration write can complete in the next two cycles
+  assign frl_start = frl_live_sync && (frl_pending_q || frl_ask_sync) && !frl_busy && (!config_access || waits);
+  assign pix_start = pix_live_sync && (pix_pending_q || pix_ask_sync) && !pix_busy && (!config_access || waits);
 
   // copy requests
   always_ff @(posedge apb_clk) begin
@@ -201,29 +229,44 @@ module apb_regs
       pix_req_q     <= 1'b0;
       frl_pending_q <= 1'b1;
       pix_pending_q <= 1'b1;
+      solo_q        <= 1'b0;
     end
     else begin
-      // Hold each request until its acknowledge arrives
-      if (frl_start)
+      // Hold each request until its acknowledge arrives, or drop it while the domain is in reset
+      if (!frl_live_sync)
+        frl_req_q <= 1'b0;
+      else if (frl_start)
         frl_req_q <= 1'b1;
       else if (frl_ack_sync)
         frl_req_q <= 1'b0;
 
-      if (pix_start)
+      if (!pix_live_sync)
+        pix_req_q <= 1'b0;
+      else if (pix_start)
         pix_req_q <= 1'b1;
       else if (pix_ack_sync)
         pix_req_q <= 1'b0;
 
       // Send both copies after every configuration write
-      if (commit && is_config)
+      if (!frl_live_sync)
+        frl_pending_q <= 1'b0;
+      else if (commit && is_config)
         frl_pending_q <= 1'b1;
       else if (frl_start)
         frl_pending_q <= 1'b0;
 
-      if (commit && is_config)
+      if (!pix_live_sync)
+        pix_pending_q <= 1'b0;
+      else if (commit && is_config)
         pix_pending_q <= 1'b1;
       else if (pix_start)
         pix_pending_q <= 1'b0;
+
+      // Mark a CTRL write until both domains have its copy
+      if (commit && is_ctrl)
+        solo_q <= 1'b1;
+      else if (!frl_pending_q && !pix_pending_q && !frl_busy && !pix_busy)
+        solo_q <= 1'b0;
     end
   end
 
@@ -234,12 +277,17 @@ module apb_regs
     .q   (frl_req_sync)
   );
 
-  assign frl_capture = frl_req_sync && !frl_ack_q;
+  // Take a copy only on a request that rises after the reset
+  // A request already high when the reset ends is acknowledged and not taken, since the apb side may have
+  // dropped it and be writing the registers. The domain then asks for a fresh copy.
+  assign frl_capture = frl_req_sync && !frl_ack_q && frl_armed_q;
 
   always_ff @(posedge frl_clk) begin
     if (!frl_rst_n) begin
       frl_ack_q       <= 1'b0;
       frl_ask_q       <= 1'b0;
+      frl_armed_q     <= 1'b0;
+      frl_live_q      <= 1'b0;
       frl_cfg_valid   <= 1'b0;
       frl_link_enable <= 1'b0;
       frl_lanes3      <= 1'b0;
@@ -248,7 +296,9 @@ module apb_regs
       frl_pace_enable <= 1'b0;
     end
     else begin
-      frl_ack_q <= frl_req_sync;
+      frl_ack_q   <= frl_req_sync;
+      frl_armed_q <= frl_armed_q || !frl_req_sync;
+      frl_live_q  <= 1'b1;
 
       // Ask for a copy from the end of the reset until one arrives
       frl_ask_q <= !frl_cfg_valid && !frl_capture;
@@ -272,20 +322,24 @@ module apb_regs
     .q   (pix_req_sync)
   );
 
-  assign pix_capture = pix_req_sync && !pix_ack_q;
+  assign pix_capture = pix_req_sync && !pix_ack_q && pix_armed_q;
 
   always_ff @(posedge pix_clk) begin
     if (!pix_rst_n) begin
       pix_ack_q     <= 1'b0;
       pix_ask_q     <= 1'b0;
+      pix_armed_q   <= 1'b0;
+      pix_live_q    <= 1'b0;
       pix_cfg_valid <= 1'b0;
       pix_format    <= FORMAT_444;
       pix_depth     <= DEPTH_8;
       pix_width     <= '0;
     end
     else begin
-      pix_ack_q <= pix_req_sync;
-      pix_ask_q <= !pix_cfg_valid && !pix_capture;
+      pix_ack_q   <= pix_req_sync;
+      pix_armed_q <= pix_armed_q || !pix_req_sync;
+      pix_live_q  <= 1'b1;
+      pix_ask_q   <= !pix_cfg_valid && !pix_capture;
 
       if (pix_capture) begin
         pix_cfg_valid <= 1'b1;
@@ -296,17 +350,36 @@ module apb_regs
     end
   end
 
-  // Gray-code the error counts before they cross
+  // Step each crossing count one count a cycle towards its count
+  // A count can rise by two in one cycle, and its Gray code would then change two bits. The crossing
+  // registers hold through a pix reset and are cleared in the first cycle after it, while the apb side
+  // still ignores them (errors_live_q).
   always_ff @(posedge pix_clk) begin
-    if (!pix_rst_n) begin
-      drops_gray_q <= '0;
-      short_gray_q <= '0;
-      long_gray_q  <= '0;
-    end
-    else begin
-      drops_gray_q <= pix_packets_dropped ^ (pix_packets_dropped >> 1);
-      short_gray_q <= pix_short_lines ^ (pix_short_lines >> 1);
-      long_gray_q  <= pix_long_lines ^ (pix_long_lines >> 1);
+    if (pix_rst_n) begin
+      if (!pix_live_q) begin
+        drops_sent_q <= '0;
+        short_sent_q <= '0;
+        long_sent_q  <= '0;
+        drops_gray_q <= '0;
+        short_gray_q <= '0;
+        long_gray_q  <= '0;
+      end
+      else begin
+        if (drops_sent_q != pix_packets_dropped) begin
+          drops_sent_q <= drops_sent_q + 8'd1;
+          drops_gray_q <= gray_next(drops_sent_q);
+        end
+
+        if (short_sent_q != pix_short_lines) begin
+          short_sent_q <= short_sent_q + 8'd1;
+          short_gray_q <= gray_next(short_sent_q);
+        end
+
+        if (long_sent_q != pix_long_lines) begin
+          long_sent_q <= long_sent_q + 8'd1;
+          long_gray_q <= gray_next(long_sent_q);
+        end
+      end
     end
   end
 
@@ -323,13 +396,22 @@ module apb_regs
     .q   (errors_gray_sync)
   );
 
+  // Read the counts one cycle after the pix domain is seen out of reset
+  // The crossing registers are cleared in the cycle in which pix_live_q rises, so their synchronised
+  // value is settled one apb_clk cycle after the live flag's.
+  always_ff @(posedge apb_clk) begin
+    errors_live_q <= pix_live_sync;
+  end
+
   // Decode each Gray count
   always_comb begin
     for (int field = 0; field < 3; field++) begin
-      errors_value[8*field+7] = errors_gray_sync[8*field+7];
+      errors_count[8*field+7] = errors_gray_sync[8*field+7];
       for (int i = 6; i >= 0; i--)
-        errors_value[8*field+i] = errors_value[8*field+i+1] ^ errors_gray_sync[8*field+i];
+        errors_count[8*field+i] = errors_count[8*field+i+1] ^ errors_gray_sync[8*field+i];
     end
   end
+
+  assign errors_value = errors_live_q ? errors_count : '0;
 
 endmodule
