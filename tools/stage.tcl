@@ -17,7 +17,6 @@ set checks {
     route {placement routed clocked}
     fill {placement power_grid routed clocked}
     final {placement power_grid routed clocked}
-    eco {placement power_grid routed clocked}
 }
 set stage $::env(FLOW_STAGE)
 
@@ -28,7 +27,7 @@ set stage $::env(FLOW_STAGE)
 # ports that drive nothing count as unconstrained endpoints once the budgets follow the tree
 # (STA-9764), so the flow's own check_constraints judges that list instead.
 set allowed {}
-if {$stage in {repair route fill final eco}} {
+if {$stage in {repair route fill final}} {
     set allowed {STA-1122 STA-1556 STA-9764}
 }
 
@@ -37,7 +36,7 @@ if {$stage in {repair route fill final eco}} {
 # The stages print their count and go on to the GDS, and sign-off judges the routing. The router
 # also notes that it holds no density rule (DRT-9890), which the DRC deck judges after fill, and
 # that the clock trunks' double width narrows to a taper at pins and cuts (DRT-9919, DRT-9973).
-if {$stage in {route fill eco}} {
+if {$stage in {route fill}} {
     lappend allowed DRT-9910 DRT-9890 DRT-9919 DRT-9973
 }
 

@@ -22,10 +22,6 @@ ROUTE_CHECK = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit
 # The OpenROAD extractor with the kit's rules file; it reads the layout's DEF.
 EXTRACT = $(PINNED) openroad -threads $(THREADS) -no_splash -exit
 
-# OpenROAD timer for the correlation probe
-# Four threads on cores 4 to 7, beside the own tests' router runs on cores 0 to 3.
-OPENROAD_TIMER = taskset -c 4-7 openroad -threads 4 -no_splash -exit
-
 # Equivalence
 # Arguments: netlist, synthesis stages, work folder, sources.
 PROVE = $(PINNED) tools/equivalence.sh
