@@ -17,15 +17,12 @@ SIGNOFF := signoff/frltx.toml
 TESTS := build/tests
 
 # Hand-off layout
-# rtl/ is release 2.0's RTL, and the flow from synthesis builds release 2.0's layout in build/flow.
-# Release 2.1 is ECO 2 on that routed database (eco/read_enable.patch on a copy of the RTL), so the
-# views, the own measurements and the tests of the routed block read the ECO's layout.
-# LAYOUT=build/flow LAYOUT_SIGNOFF=signoff/frltx.toml gives release 2.0's.
-LAYOUT := build/eco
-LAYOUT_SIGNOFF := signoff/frltx_21.toml
+# The views, the own measurements and the tests of the routed block read the flow's layout.
+LAYOUT := $(FLOW)
+LAYOUT_SIGNOFF := $(SIGNOFF)
 
-.PHONY: release11 release20 eco_rtl eco_synth signoff_design_21 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
-	cts repair route fill final gds eco eco_gds views measure paths probe_writer signoff \
+.PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
+	cts repair route fill final gds views measure paths probe_writer signoff \
 	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
@@ -194,7 +191,7 @@ $(FLOW)/11_final.gds: $(FLOW)/11_final_gds.sum
 gds: $(FLOW)/11_final.gds
 
 # Release 1.1's layout, rebuilt from its own commit
-# Release 2.0 keeps release 1.1's outline, pins and pin order, and its sign-off compares the two
+# The layout keeps release 1.1's outline, pins and pin order, and its sign-off compares the two
 # layouts. The release commit is unpacked into its own folder and built there with the same thread
 # count as its release run, which must give its published DEF digest.
 RELEASE_11 := 9af3af8a19be45e1ceb673b271cbcb408d895587
@@ -214,90 +211,6 @@ $(R11)/11_final.def:
 	@echo "release 1.1: layout rebuilt to its digest"
 
 release11: $(R11)/11_final.def
-
-# Release 2.0's layout, built from this checkout
-# rtl/ and the flow scripts are release 2.0's, so the layout from synthesis is release 2.0's routed
-# layout. Release 2.1 is a metal-only ECO on it, and its sign-off compares the two layouts, so the
-# DEF must have the published digest before the ECO starts.
-RELEASE_20_DIGEST := 54874c7a1dbd0d11822536d5a78c46be89b77c46e313548c05237d9a5f76ae10
-
-$(FLOW)/release20.sha256: $(FLOW)/11_final.def
-	@echo "$(RELEASE_20_DIGEST)  $<" | sha256sum -c --quiet \
-	|| { echo "release 2.0: $< differs from the release's digest"; exit 1; }
-	sha256sum $< > $@
-	@echo "release 2.0: layout built to its digest"
-
-release20: $(FLOW)/release20.sha256
-
-# ECO 2: the packet buffer's read enable
-# Release 2.1 starts from release 2.0's routed database and builds the changed read enable from
-# spare cells. Only the nets whose pins change are routed again.
-ECO := build/eco
-
-# The read enable's RTL change is a patch on a copy of release 2.0's RTL. The copy is synthesised for
-# the equivalence checks and serves release 2.1's sign-off configuration and the RTL tests of the
-# change.
-ECO_PATCH := eco/read_enable.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
-
-$(ECO)/rtl.sum: FORCE
-	$(call stamp,$@,$(RTL) $(ECO_PATCH) design.json)
-
-$(ECO)/design.json: $(ECO)/rtl.sum
-	@echo "eco: patching a copy of the RTL"
-	@rm -rf $(ECO)/rtl
-	@cp -r rtl $(ECO)/rtl
-	@patch -s -p1 -d $(ECO) < $(ECO_PATCH)
-	@sed 's|"rtl/|"$(ECO)/rtl/|' design.json > $@
-
-eco_rtl: $(ECO)/design.json
-
-$(ECO)/synth.sum: $(ECO)/design.json FORCE
-	$(call stamp,$@,$(ECO_RTL) $(SDC) tools/synthesis.tcl)
-
-$(ECO)/synth/frltx.v: $(ECO)/synth.sum
-	@mkdir -p $(ECO)/logs
-	@echo "eco: synthesis of the patched RTL started"
-	@start=$$(date +%s); \
-	$(SYNTHESIZE) $(ECO)/synth $(SDC) $(ECO_RTL) > $(ECO)/logs/synthesis.log 2>&1 \
-	|| { tail -40 $(ECO)/logs/synthesis.log; echo "eco: synthesis FAILED"; exit 1; }; \
-	echo "eco: synthesis done in $$(( $$(date +%s) - start )) s"
-
-eco_synth: $(ECO)/synth/frltx.v
-
-$(ECO)/0_start.odb: $(FLOW)/release20.sha256
-	@mkdir -p $(ECO)
-	cp $(FLOW)/11_final.odb $@
-
-$(ECO)/11_final.sum: $(ECO)/0_start.odb FORCE
-	$(call stamp,$@,$< flow/eco.tcl $(COMMON) $(LATE) $(ROUTE_STAGE))
-
-$(ECO)/11_final.odb: $(ECO)/11_final.sum
-	@mkdir -p $(ECO)/logs
-	@echo "eco: ECO stage started"
-	@start=$$(date +%s); \
-	FLOW_STAGE=eco FLOW_BUILD=$(ECO) FLOW_SDC=$(SDC) \
-	$(ROUTE) $(ROUTE_STAGE) > $(ECO)/logs/eco.log 2>&1 \
-	|| { tail -40 $(ECO)/logs/eco.log; echo "eco: ECO stage FAILED, see $(ECO)/logs/eco.log"; exit 1; }; \
-	grep -E "^eco: (uses|spare|unrouted|[0-9]+ violations)" $(ECO)/logs/eco.log; \
-	echo "eco: ECO stage done in $$(( $$(date +%s) - start )) s"
-
-$(ECO)/11_final.def $(ECO)/11_final.v: $(ECO)/11_final.odb
-
-eco: $(ECO)/11_final.odb
-
-$(ECO)/11_final_gds.sum: $(ECO)/11_final.def FORCE
-	$(call stamp,$@,$< flow/gds.py)
-
-$(ECO)/11_final.gds: $(ECO)/11_final_gds.sum
-	@echo "eco: GDS merge started"
-	@start=$$(date +%s); \
-	$(PINNED) klayout -zz -r flow/gds.py -rd def_file=$(ECO)/11_final.def -rd gds_file=$@ \
-	-rd allow_empty=fakeregfile > $(ECO)/logs/gds.log 2>&1 \
-	|| { tail -20 $(ECO)/logs/gds.log; echo "eco: GDS merge FAILED"; exit 1; }; \
-	echo "eco: GDS merge done in $$(( $$(date +%s) - start )) s"
-
-eco_gds: $(ECO)/11_final.gds
 
 # Hand-off views
 # Each corner's timing view and SPEF come from a session that reads that corner alone, and each
@@ -411,67 +324,11 @@ probe_writer: views
 	grep -E "^view_probe_writer_derate: (largest|apb_prdata\[4\] )" $(PROBE)/$$name.log; \
 	done
 
-# Correlation of the views with sign-off on the read enable's path
-# The router's timer and the OpenROAD timer (the sign-off's) each time the read enable's new path
-# through the spare AO22 on the router's own extraction (the views' parasitics up to release 2.1)
-# and on the views' SPEF, the router's timer also with the inputs of a gate that carry one signal
-# timed one by one and with the libraries read in the sign-off timer's order. Each run prints the
-# AO22's arcs and one result line; the summary sets them side by side with the sign-off's slack.
-CORRELATE := build/correlate
-CORRELATE_RUNS := \
-	router_extraction:router:router:flow_order: \
-	router_extraction_one_by_one:router:$(CORRELATE)/router.spef:flow_order:tools/joint_inputs_off.tcl \
-	router_extraction_openroad:openroad:$(CORRELATE)/router.spef:flow_order: \
-	views:router:$(VIEWS)/frltx_slow.spef:flow_order: \
-	views_one_by_one:router:$(VIEWS)/frltx_slow.spef:flow_order:tools/joint_inputs_off.tcl \
-	views_openroad:openroad:$(VIEWS)/frltx_slow.spef:flow_order: \
-	views_one_by_one_signoff_order:router:$(VIEWS)/frltx_slow.spef:signoff_order:tools/joint_inputs_off.tcl
-
-.PHONY: correlate
-
-correlate: views
-	@rm -rf $(CORRELATE)
-	@mkdir -p $(CORRELATE)/liberty
-	@for flavour in RVT LVT SLVT; do \
-	lib=asap7sc7p5t_SEQ_$${flavour}_SS_nldm_220123.lib; \
-	sed '/^\s*when : "(ENA) + (!ENA \* SE)";\s*$$/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(CORRELATE)/liberty/$$lib; \
-	removed=$$(( $$(wc -l < $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib) - $$(wc -l < $(CORRELATE)/liberty/$$lib) )); \
-	[ $$removed -gt 0 ] || { echo "correlate: no ICG condition removed from $$lib"; exit 1; }; \
-	echo "correlate: $$lib copied without its $$removed ICG conditions, for the OpenROAD timer"; \
-	done
-	@for run in $(CORRELATE_RUNS); do \
-	IFS=: read -r label timer spef order setup <<< "$$run"; \
-	echo "correlate: $$label, $$timer timer, parasitics $$spef, libraries in $$order"; \
-	if [ "$$timer" = router ]; then command="$(ROUTE_TEST)"; copies=""; \
-	else command="$(OPENROAD_TIMER)"; copies=$(CORRELATE)/liberty; fi; \
-	CORR_SEQ_COPIES=$$copies CORR_TIMER=$$timer CORR_LABEL=$$label CORR_SPEF=$$spef CORR_LIB_ORDER=$$order CORR_SETUP=$$setup \
-	CORR_WORK=$(CORRELATE) CORR_LAYOUT=$(LAYOUT)/11_final.def \
-	$$command scripts/view_correlate_arc.tcl > $(CORRELATE)/$$label.log 2>&1 \
-	|| { tail -5 $(CORRELATE)/$$label.log; echo "correlate: $$label FAILED"; exit 1; }; \
-	grep -q "^view_correlate_arc: RESULT $$label " $(CORRELATE)/$$label.log \
-	|| { echo "correlate: $$label gave no result line"; exit 1; }; \
-	done
-	@echo "correlate: results"
-	@grep -h "^view_correlate_arc: RESULT" $(addprefix $(CORRELATE)/,$(addsuffix .log,$(foreach run,$(CORRELATE_RUNS),$(firstword $(subst :, ,$(run))))))
-	@grep -h "^view_correlate_arc: .* share net" $(CORRELATE)/views.log
-	@echo "correlate: the AO22's arcs on the views' SPEF, router's timer (table, added for inputs that switch together) | OpenROAD timer"
-	@awk -f scripts/arc_table.awk $(CORRELATE)/views.log > $(CORRELATE)/arcs_router.txt
-	@awk -f scripts/arc_table.awk $(CORRELATE)/views_openroad.log > $(CORRELATE)/arcs_openroad.txt
-	@paste -d'|' $(CORRELATE)/arcs_router.txt $(CORRELATE)/arcs_openroad.txt
-	@python3 scripts/spef_compare.py router $(CORRELATE)/router.spef views $(VIEWS)/frltx_slow.spef
-	@report=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/report.json; \
-	if [ -f $$report ]; then \
-	python3 -c 'import json,sys; f=json.load(open(sys.argv[1]))["figures"]; print("correlate: sign-off setup slack, func at SS: %.1f ps" % (1000 * f["setup_slack_func_SS_ns"]))' $$report; \
-	else echo "correlate: no sign-off report at $$report, so no sign-off slack to set beside"; fi
-
 # Sign-off of the release
-# Release 2.0's layout is built first and checked against its digest, since the ECO starts from it
-# and the sign-off compares the two layouts. The patched RTL is synthesised for the equivalence
-# checks. The own measurements and
-# tests then run on the ECO layout, and follow even when a step fails, so that one run gives every
-# figure.
-signoff: $(FLOW)/release20.sha256 $(ECO)/synth/frltx.v $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
-	@sha256sum $(FLOW)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
+# Release 1.1's layout is rebuilt first for the frozen outline and pins. The own measurements and
+# tests follow the sign-off even when a step fails, so that one run gives every figure.
+signoff: $(R11)/11_final.def $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
+	@sha256sum $(R11)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(LAYOUT_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory power_split || status=1; \
@@ -522,16 +379,10 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
-# Design and bench sign-off of the patched RTL
-# Release 2.1's configuration reads the patched copy, so the bench also runs on the read enable's
-# change.
-signoff_design_21: $(ECO)/design.json
-	signoff run $(LAYOUT_SIGNOFF) -j 6 --only lock,design,bench --out build/signoff/design_21
-
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design signoff_design_21 flow_ci equivalence early check_floorplan tests
+ci: signoff_design flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)
@@ -542,8 +393,8 @@ FORCE:
 # Tests
 # ------------------------------------------------------------------------------------------------
 
-.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_xcheck_21 test_scan test_frame \
-	test_read_enable
+.PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame \
+	test_read_enable test_error_counts test_widths
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -565,17 +416,12 @@ test_xcheck:
 	@echo "tests: four-state reset check"
 	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck rtl none
 
-# Four-state reset check of the patched RTL
-test_xcheck_21: $(ECO)/design.json
-	@echo "tests: four-state reset check of the patched RTL"
-	SIMULATOR="$(SIMULATE)" tests/xcheck/run build/tests/xcheck_21 $(ECO)/rtl none
-
 # Four-state reset check on the RTL and the routed netlist
 .PHONY: test_xcheck_final
 
-test_xcheck_final: $(ECO)/design.json $(LAYOUT)/11_final.v
-	@echo "tests: four-state reset check on the patched RTL and the routed netlist"
-	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(TESTS)/xcheck_final $(ECO)/rtl $(LAYOUT)/11_final.v
+test_xcheck_final: $(LAYOUT)/11_final.v
+	@echo "tests: four-state reset check on the RTL and the routed netlist"
+	SIMULATOR="$(SIMULATE)" tests/xcheck/run $(TESTS)/xcheck_final rtl $(LAYOUT)/11_final.v
 
 # Scan shift and capture through every chain of the placed netlist
 test_scan: $(FLOW)/6_place_detail.v
@@ -584,16 +430,26 @@ test_scan: $(FLOW)/6_place_detail.v
 
 # Whole 8K 4:2:0 frame on the bench
 # It takes minutes, so it stays out of the tests that CI runs.
-test_frame: $(ECO)/design.json
-	@echo "tests: whole frame on the bench, patched RTL"
-	tests/frame/run build/tests/frame $(ECO)/rtl
+test_frame:
+	@echo "tests: whole frame on the bench"
+	tests/frame/run build/tests/frame rtl
 
-# Packet buffer read enable against the characters that the mapper uses, on the patched RTL
-test_read_enable: $(ECO)/design.json
+# Packet buffer read enable against the characters that the mapper uses
+test_read_enable:
 	@echo "tests: packet buffer read enable"
-	SIMULATOR="$(SIMULATE)" tests/read_enable/run $(TESTS)/read_enable $(ECO)/rtl
+	SIMULATOR="$(SIMULATE)" tests/read_enable/run $(TESTS)/read_enable rtl
 
-tests: test_check_floorplan test_occ test_latency test_xcheck test_xcheck_21 test_read_enable
+# Error counts across the crossing into apb_clk, with synchronisers that resolve at random
+test_error_counts:
+	@echo "tests: error counts across the crossing"
+	tests/error_counts/run rtl build/tests/error_counts
+
+# Bench at the smallest and a middle accumulator width
+test_widths:
+	@echo "tests: bench at accumulator widths 384 and 512"
+	tests/widths/run rtl build/tests/widths
+
+tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable test_error_counts test_widths
 
 # Own measurements on bad layouts
 # These need the routed block, so they run with the sign-off and not in CI.

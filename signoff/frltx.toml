@@ -9,18 +9,19 @@ def = "build/flow/11_final.def"
 gds = "build/flow/11_final.gds"
 
 # Release 1.1's slot
-# Release 2.0 is laid out anew from synthesis in release 1.1's outline, with its pins in the same
-# places and order. make rebuilds release 1.1's routed layout from its own commit for the start.
+# The block is laid out from synthesis in release 1.1's outline, with its pins in the same places and
+# order. make rebuilds release 1.1's routed layout from its own commit for the start.
 [frozen]
 start = "build/release11/11_final.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "the SoC's slot, the PHY and display-pipe abutments and the top's wiring to the pins stay as in release 1.1"
 
-# Power recovery
-# Release 1.1 drew 82.3 mW in the workload, 42.9 mW of it on the macros' ungated clock pins.
+# Power of the gated macro clocks and reads
+# Release 1.1 drew 82.3 mW in the workload, 42.9 mW of it on the macros' ungated clock pins. Gated
+# clocks and reads brought release 2.1 to 46.1 mW.
 [[goal]]
 figure = "power_mw"
-max = 55.0
+max = 47.0
 
 # SRAM macros with models of their LEF pins
 [[macro]]
@@ -101,12 +102,12 @@ reason = "scan_out is read only while shifting, when every chain runs on scan_cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_line_buffer.wr_gray_q", "u_line_buffer.rd_gray_q", "u_line_buffer.desc_wr_gray_q", "u_line_buffer.desc_free_gray_q", "u_packet_buffer.committed_gray", "u_packet_buffer.released_gray", "u_regs.drops_gray_q", "u_regs.short_gray_q", "u_regs.long_gray_q"]
-reason = "pointers and counts in Gray code, one bit changing at a time, each bit into its own two-stage synchroniser"
+reason = "pointers and counts in Gray code, one bit changing at a time, each bit into its own two-stage synchroniser. The error counts step one count a cycle and are cleared only while the apb side ignores them"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_line_buffer.pix_req_q", "u_line_buffer.pix_ack_q", "u_line_buffer.frl_req_q", "u_line_buffer.frl_ack_q", "u_line_buffer.busy_q", "u_regs.frl_req_q", "u_regs.frl_ack_q", "u_regs.frl_ask_q", "u_regs.pix_req_q", "u_regs.pix_ack_q", "u_regs.pix_ask_q", "u_mapper.running"]
-reason = "four-phase flush and configuration handshakes and single status bits, each held until the other side has seen it"
+from = ["u_line_buffer.pix_req_q", "u_line_buffer.pix_ack_q", "u_line_buffer.frl_req_q", "u_line_buffer.frl_ack_q", "u_line_buffer.busy_q", "u_regs.frl_req_q", "u_regs.frl_ack_q", "u_regs.frl_ask_q", "u_regs.frl_live_q", "u_regs.pix_req_q", "u_regs.pix_ack_q", "u_regs.pix_ask_q", "u_regs.pix_live_q", "u_mapper.running"]
+reason = "four-phase flush and configuration handshakes, the fast domains' reset flags and single status bits, each held until the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"
