@@ -1,0 +1,78 @@
+// Synchroniser with a capture window
+
+module cdc_sync #(
+  parameter int WIDTH = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // A bit that changed less than this before the edge resolves to its old or new value
+  localparam realtime WINDOW = 1.0;
+
+  logic [WIDTH-1:0] sync_q [STAGES];
+  logic [WIDTH-1:0] seen;
+  logic [WIDTH-1:0] prior;
+  realtime          changed [WIDTH];
+  int unsigned      state;
+
+  // counts read by the testbench
+  longint           window_bits = 0;
+  longint           late_bits = 0;
+
+  // Seed each instance from +sync_seed and its own name
+  initial begin
+    string name;
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("sync_seed=%d", seed));
+    name = $sformatf("%m");
+    state = seed * 32'h9E3779B9;
+    for (int i = 0; i < name.len(); i++)
+      state = (state ^ 32'(name[i])) * 32'h01000193;
+    if (state == 0)
+      state = 1;
+    for (int i = 0; i < WIDTH; i++)
+      changed[i] = -1.0e9;
+  end
+
+  // Step the generator, xorshift32
+  function automatic bit coin();
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state[16];
+  endfunction
+
+  // Note the time and old value of each bit that changes
+  always @(d) begin
+    for (int i = 0; i < WIDTH; i++)
+      if (d[i] !== seen[i]) begin
+        prior[i] = seen[i];
+        changed[i] = $realtime;
+      end
+    seen = d;
+  end
+
+  // Resolve the first stage bit by bit, and shift the others
+  always @(posedge clk) begin
+    logic [WIDTH-1:0] first;
+    first = d;
+    for (int i = 0; i < WIDTH; i++)
+      if ($realtime - changed[i] < WINDOW) begin
+        window_bits++;
+        if (coin()) begin
+          first[i] = prior[i];
+          late_bits++;
+        end
+      end
+    sync_q[0] <= first;
+    for (int i = 1; i < STAGES; i++)
+      sync_q[i] <= sync_q[i-1];
+  end
+
+  assign q = sync_q[STAGES-1];
+
+endmodule
