@@ -213,8 +213,8 @@ $(R11)/11_final.def:
 release11: $(R11)/11_final.def
 
 # Hand-off views
-# Each corner's timing view and SPEF come from a session that reads that corner alone, and each
-# mode's constraints from a session at the slow corner, as sign-off reads them.
+# Each mode's timing view at each corner comes from a session that reads that corner alone, and
+# each mode's constraints from a session at the slow corner, as sign-off reads them.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift capture
@@ -228,12 +228,12 @@ $(VIEWS)/frltx.lef: $(VIEWS)/views.sum
 	@VIEW_LAYOUT=$(LAYOUT)/11_final.def VIEW_SPEF=$(VIEWS)/extracted/frltx.spef $(EXTRACT) flow/view_parasitics.tcl \
 	> $(LAYOUT)/logs/view_parasitics.log 2>&1 \
 	|| { tail -20 $(LAYOUT)/logs/view_parasitics.log; echo "views: parasitics FAILED"; exit 1; }
-	@for corner in $(VIEW_CORNERS); do \
-	echo "views: timing model and parasitics at the $$corner corner"; \
-	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_CORNER=$$corner VIEW_EXTRACTED=$(VIEWS)/extracted/frltx.spef \
-	$(ROUTE_CHECK) flow/view_timing.tcl > $(LAYOUT)/logs/view_timing_$$corner.log 2>&1 \
-	|| { tail -20 $(LAYOUT)/logs/view_timing_$$corner.log; echo "views: $$corner corner FAILED"; exit 1; }; \
-	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	echo "views: timing model of the $$mode mode and parasitics at the $$corner corner"; \
+	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_EXTRACTED=$(VIEWS)/extracted/frltx.spef \
+	$(ROUTE_CHECK) flow/view_timing.tcl > $(LAYOUT)/logs/view_timing_$${mode}_$$corner.log 2>&1 \
+	|| { tail -20 $(LAYOUT)/logs/view_timing_$${mode}_$$corner.log; echo "views: $$mode mode at the $$corner corner FAILED"; exit 1; }; \
+	done; done
 	@for mode in $(VIEW_MODES); do \
 	echo "views: constraints of the $$mode mode"; \
 	FLOW_BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(ROUTE_CHECK) flow/view_constraints.tcl > $(LAYOUT)/logs/view_constraints_$$mode.log 2>&1 \

@@ -149,43 +149,119 @@ through a synchroniser.
 Port timing
 -----------
 
-The block was signed off with these budgets outside it.
+The block was signed off with these budgets outside it. Each mode has timing models of its own at the
+slow, typical and fast corners: ``frltx_<corner>.lib`` for functional operation (func),
+``frltx_shift_<corner>.lib`` for scan shift and ``frltx_capture_<corner>.lib`` for at-speed capture.
+Time the top with the models of the mode that its constraints describe.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - budget outside the block
-     - modes
+     - arcs in the model
    * - ``phy_*``
+     - func
      - 350 ps of frl_clk to the PHY
-     - func, capture
+     - clock-to-output from frl_clk
    * - ``vid_*``, ``pkt_*``
+     - func
      - 760 ps of pix_clk from and to the display pipe
-     - func, capture
+     - setup, hold and clock-to-output on pix_clk
    * - ``apb_p*``
+     - func
      - 2.75 ns of apb_clk
-     - func
+     - setup, hold and clock-to-output on apb_clk
    * - ``frl_rst_n``, ``pix_rst_n``, ``apb_rst_n``
-     - one period of the domain's clock from the pin, with clock latency ignored
      - func
+     - one period of the domain's clock from the pin, with clock latency ignored
+     - none
+   * - ``scan_out``
+     - func
+     - none (false path)
+     - none
+   * - ``scan_in``, ``scan_en``, ``scan_clk``, ``test_mode``, ``test_capture_frl``, ``test_capture_pix``
+     - func
+     - none (held low)
+     - none
+   * - ``scan_in``, ``scan_en``
+     - shift
+     - 3 ns of scan_clk from the tester
+     - setup and hold on scan_clk
+   * - ``scan_out``
+     - shift
+     - 3 ns of scan_clk to the tester
+     - clock-to-output from scan_clk
+   * - ``phy_*``, ``vid_*``, ``pkt_*``, ``apb_p*``
+     - shift
+     - 3 ns of scan_clk from and to the tester
+     - setup, hold and clock-to-output on scan_clk
+   * - ``frl_rst_n``, ``pix_rst_n``, ``apb_rst_n``
+     - shift
+     - 3 ns of scan_clk from the tester
+     - setup and hold on scan_clk, and combinational arcs to the outputs that each reset clears
+   * - ``scan_en``, ``test_capture_frl`` into the frl_clk clock controller
+     - shift
+     - 4 ns from the pin, with clock latency ignored, and no hold
+     - none
+   * - ``scan_en``, ``test_capture_pix`` into the pix_clk clock controller
+     - shift
+     - 4.6835 ns from the pin, with clock latency ignored, and no hold
+     - none
+   * - ``test_mode``, ``apb_clk``
+     - shift
+     - none (held high and low)
+     - none
+   * - ``phy_*``
+     - capture
+     - 350 ps of frl_clk to the PHY
+     - clock-to-output from frl_clk
+   * - ``vid_*``, ``pkt_*``
+     - capture
+     - 760 ps of pix_clk from and to the display pipe
+     - setup, hold and clock-to-output on pix_clk
+   * - ``apb_p*``
+     - capture
+     - 3 ns of scan_clk from and to the tester
+     - setup, hold and clock-to-output on scan_clk
+   * - ``frl_rst_n``, ``pix_rst_n``, ``apb_rst_n``
+     - capture
+     - one period of the domain's clock from the pin (10 ns of scan_clk for ``apb_rst_n``), with clock
+       latency ignored
+     - none
+   * - ``scan_out``
+     - capture
+     - none (false path)
+     - none
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``test_capture_frl``, ``test_capture_pix``, ``apb_clk``
+     - capture
+     - none (``scan_en``, ``scan_in`` and ``apb_clk`` held low, the others high)
+     - none
 
 Each budget counts from the clock's mean arrival at its port registers. The constraints express this with
 ``-reference_pin`` on one register whose arrival is nearest that mean: the read clock pin of packet
 buffer macro 1, behind its clock gate, for frl_clk, ``u_formatter.s0_data_q[68]`` for pix_clk and
-``u_regs.prdata_q[27]`` for apb_clk. Every data port has a buffer beside its pin and is registered
-inside the block. Minimum delays are 0 ps.
+``u_regs.prdata_q[27]`` for apb_clk. For scan_clk the register is chosen in the same way in each test
+mode, among the registers that scan_clk reaches there. Every data port has a buffer beside its pin and is
+registered inside the block. Minimum delays are 0 ps.
 
-The timing models carry setup, hold and clock-to-output arcs for every data port. The reset pins have no
-arc in the models, because their bound ignores clock latency and an arc against the clock pin would
-subtract it. Apply the bound of the table at the top. Checked against flat timing of the routed block,
-every port's arcs agree within the check's tolerance except at eight output sides, which read up to
-0.44 ps less slack than flat timing (``vid_ready`` setup at FF, 0.14 ps beyond its tolerance), with
-apb_prdata[16] and apb_prdata[17] and ``pkt_tready`` among them. The model is pessimistic there, so a
-top that times the block from its models is safe on those sides (run 13). Inside the block, the views'
-flat timing in the router's timer gives the packet buffer's read enable path 10.3 ps less setup slack
-at SS than sign-off (97.0 against 107.2 ps), all of it the joint switching above, which does not reach
-a port.
+The timing models carry an arc for every port that their mode times, against the port's own clock. A
+port that the mode holds constant or cuts with a false path has no arc. Neither has a path whose bound
+ignores clock latency, because an arc against the clock pin would subtract the insertion delay. So the
+reset pins have no arc in func and capture, and in shift the capture selects have none and ``scan_en``
+has none into the clock controllers. Apply these bounds of the table at the top. In shift,
+``test_mode`` bypasses the reset synchronisers, so each reset pin is timed as data on scan_clk and
+reaches the outputs that it clears through the combinational arcs of the table.
+
+Each mode's models are checked against flat timing of the routed block with that mode's constraints
+(``make test_views``). In run 13 the functional models agree with it at every port within the check's
+tolerance except at eight output sides, which read up to 0.44 ps less slack than flat timing
+(``vid_ready`` setup at FF, 0.14 ps beyond its tolerance), with apb_prdata[16] and apb_prdata[17] and
+``pkt_tready`` among them. The model is pessimistic there, so a top that times the block from its
+models is safe on those sides. Inside the block, the views' flat timing in the router's timer gives the
+packet buffer's read enable path 10.3 ps less setup slack at SS than sign-off (97.0 against 107.2 ps),
+all of it the joint switching above, which does not reach a port.
 
 Reset behaviour
 ---------------

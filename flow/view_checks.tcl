@@ -142,6 +142,7 @@ proc check_timing_view {lib spef corner} {
     # Require arcs on every port that the constraints time
     # A port with a finite slack has a budget, and a clock port needs its pulse width and tree delay.
     set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set clock_names [lmap clock [all_clocks] {get_name $clock}]
     set budgeted 0
     foreach name $ports {
         set port [get_ports $name]
@@ -154,7 +155,7 @@ proc check_timing_view {lib spef corner} {
         set slack [get_property $port slack_max]
         if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e9} continue
         incr budgeted
-        set clocked [lsearch -all -inline -regexp [dict get $arcs $name] { (frl|pix|apb)_clk$}]
+        set clocked [lsearch -all -inline -regexp [dict get $arcs $name] " ([join $clock_names |])\$"]
         require [llength $clocked] "port $name has a budget but no clocked arc in $lib"
     }
     require [expr {$budgeted > 0}] "no port of $lib has a budget"

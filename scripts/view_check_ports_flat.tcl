@@ -67,26 +67,30 @@ dict for {clock pins} $references {
 }
 
 # Find a port's worst slack on one side
-# Each path group gives its own worst path, and the least slack of them is kept. The flat netlist
-# credits back the pessimism of the clock path that the launching register shares with an
-# output's reference register, so the credit of the worst path is returned with its slack.
+# Each path group gives its own worst path, and the least slack of them is kept. A path under a
+# bound that ignores clock latency is left out, as the timing views leave it out of the model, and
+# its bound is kept in the constraints.
+set bounded [dict create]
 proc worst_slack {port direction side} {
+    global bounded
     if {$direction eq "input"} {
         set ends [find_timing_paths -from $port -path_delay $side]
     } else {
         set ends [find_timing_paths -to $port -path_delay $side]
     }
     set slack INF
-    set credit 0
     foreach end $ends {
+        if {[$end is_path_delay]} {
+            dict set bounded [get_full_name $port] 1
+            continue
+        }
         set end_slack [get_property $end slack]
         if {![string is double -strict $end_slack] || abs($end_slack) > 1e9} continue
         if {$slack eq "INF" || $end_slack < $slack} {
             set slack $end_slack
-            set credit [expr {abs([sta::time_sta_ui [$end crpr]])}]
         }
     }
-    return [list $slack $credit]
+    return $slack
 }
 
 # Record each port's worst slacks with ideal inputs
@@ -95,8 +99,41 @@ foreach port [get_ports *] {
     set direction [get_property $port direction]
     set setup [worst_slack $port $direction max]
     set hold [worst_slack $port $direction min]
-    dict set figures [get_full_name $port] [concat $setup $hold]
+    dict set figures [get_full_name $port] [list $setup $hold]
 }
+if {[dict size $bounded]} {
+    set names [lsort -dictionary [dict keys $bounded]]
+    puts "view_check_ports_flat: left out the bounded paths of [llength $names] ports: [join $names {, }]"
+}
+
+# Time every port again without the clock path credit
+# The flat netlist credits back the pessimism of the clock path that a launching register shares
+# with an output's reference register, which the model cannot take. The worst path with the credit
+# need not be the worst without it, as where a reset pin's path through to an output has no credit
+# and a register's path has much, so the credit is turned off from here on. Each side's credit is
+# the slack it loses.
+set sta_crpr_enabled 0
+set credits [dict create]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set values {}
+    foreach side {max min} slack [dict get $figures $name] {
+        set bare [worst_slack $port $direction $side]
+        if {$slack eq "INF" || $bare eq "INF"} {
+            if {$slack ne $bare} {
+                error "view_check_ports_flat: $name is timed on the $side side with or without the credit only"
+            }
+            lappend values 0
+        } else {
+            lappend values [expr {$slack - $bare}]
+        }
+    }
+    dict set credits $name $values
+}
+set ranked [lmap {name values} $credits {list $name [tcl::mathfunc::max {*}$values]}]
+lassign [lindex [lsort -real -decreasing -index 1 $ranked] 0] name credit
+puts [format "view_check_ports_flat: the clock path credit is at most %.3f ps, at %s" $credit $name]
 
 # Read the model's transition limits and load axes
 set limits [dict create]
@@ -255,7 +292,7 @@ set shifts [dict create]
 foreach name $held {
     set port [get_ports $name]
     set_input_transition -max 0 $port
-    lassign [worst_slack $port input max] slack credit
+    set slack [worst_slack $port input max]
     set_input_transition -max [dict get $limits $name] $port
     set ideal [lindex [dict get $figures $name] 0]
     if {$slack eq "INF" || $ideal eq "INF"} {
@@ -265,8 +302,9 @@ foreach name $held {
         dict set shifts $name 0
         continue
     }
-    dict set figures $name [lreplace [dict get $figures $name] 0 1 $slack $credit]
-    dict set shifts $name [expr {$slack - $ideal}]
+    set credit [lindex [dict get $credits $name] 0]
+    dict set figures $name [lreplace [dict get $figures $name] 0 0 [expr {$slack + $credit}]]
+    dict set shifts $name [expr {$slack + $credit - $ideal}]
 }
 set moved [lsort -real -index 1 [lmap {name shift} $shifts {list $name $shift}]]
 puts [format "view_check_ports_flat: held inputs move the setup slacks by %.3f to %.3f ps, most at %s" \
@@ -278,8 +316,10 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
     set clocks [expr {[dict exists $port_clocks $name] ? [dict keys [dict get $port_clocks $name]] : {}}]
-    set values [dict get $figures $name]
-    if {[lindex $values 0] ne "INF" || [lindex $values 2] ne "INF"} {
+    lassign [dict get $figures $name] setup hold
+    lassign [dict get $credits $name] setup_credit hold_credit
+    set values [list $setup $setup_credit $hold $hold_credit]
+    if {$setup ne "INF" || $hold ne "INF"} {
         incr timed
     }
     set shift [expr {[dict exists $shifts $name] ? [dict get $shifts $name] : 0}]

@@ -48,40 +48,58 @@ proc some {names} {
     return [join $names {, }]
 }
 
-# Ports left out of the comparison
-# Clock pins carry pulse width and tree delay arcs, which the flow's own view check requires. The
-# scan and test ports are held by case analysis or cut by a false path in functional operation,
-# so they have no budget. The supply pins are not signal pins of the model.
+# Clock pins of each mode
+# Clock pins carry pulse width and tree delay arcs, which the flow's own view check requires, and
+# are left out of the comparison. The supply pins are not signal pins of the model.
+set mode $::env(CHECK_MODE)
+set mode_clocks {func {frl_clk pix_clk apb_clk} shift {scan_clk frl_clk pix_clk} capture {frl_clk pix_clk scan_clk}}
+if {![dict exists $mode_clocks $mode]} {
+    give_up "mode" "no ports are listed for the mode '$mode'"
+}
 set excluded [dict create]
-foreach name {frl_clk pix_clk apb_clk scan_clk} {
+foreach name [dict get $mode_clocks $mode] {
     dict set excluded $name "clock"
 }
-foreach name {scan_en test_mode test_capture_frl test_capture_pix} {
-    dict set excluded $name "test control, held at 0 in functional operation"
-}
-for {set bit 0} {$bit < 16} {incr bit} {
-    dict set excluded "scan_in\[$bit\]" "scan input, held at 0 in functional operation"
-    dict set excluded "scan_out\[$bit\]" "scan output, false path in functional operation"
-}
-set reasons [dict create]
-dict for {name reason} $excluded {
-    dict lappend reasons $reason $name
-}
-dict for {reason names} $reasons {
-    puts "view_check_ports_model: left out, $reason: [join $names {, }]"
-}
+puts "view_check_ports_model: left out in $mode, clock pins: [join [dict get $mode_clocks $mode] {, }]"
 
-# Data inputs that the register map leaves unread
-# They reach no register, so they must have neither a check in the flat netlist nor an arc.
+# Ports without an arc in each mode
+# These must have neither a check in the flat netlist nor an arc in the model. Case analysis holds
+# the test controls and scan inputs that a mode does not use, and a false path cuts scan_out
+# outside shift. A port whose every path ends in a bound that ignores clock latency keeps that
+# bound in the constraints alone, as the reset pins do outside shift and the capture selects in
+# shift, which reach only the clock controllers' counters. The register map leaves some data
+# inputs unread.
+set scan_inputs {}
+set scan_outputs {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend scan_inputs "scan_in\[$bit\]"
+    lappend scan_outputs "scan_out\[$bit\]"
+}
+set resets {frl_rst_n pix_rst_n apb_rst_n}
 set unread {apb_paddr[0] apb_paddr[1] apb_pwdata[24] apb_pwdata[25] apb_pwdata[26] apb_pwdata[27]
     apb_pwdata[28] apb_pwdata[29] apb_pwdata[30]}
-puts "view_check_ports_model: unread, so without a check or an arc: [join $unread {, }]"
-
-# Reset pins
-# Each is bounded by one period from the pin with the clock latency ignored, which the model
-# cannot express as an arc, so the model must carry none and the bound stays in the constraints.
-set asynchronous {frl_rst_n pix_rst_n apb_rst_n}
-puts "view_check_ports_model: reset pins, bounded in the constraints, so without an arc: [join $asynchronous {, }]"
+set arcless [dict create \
+    func [list \
+        "held by case analysis" [concat {scan_clk scan_en test_mode test_capture_frl test_capture_pix} $scan_inputs] \
+        "cut by a false path" $scan_outputs \
+        "bounded with clock latency ignored" $resets \
+        "unread" $unread] \
+    shift [list \
+        "held by case analysis" {apb_clk test_mode} \
+        "bounded with clock latency ignored" {test_capture_frl test_capture_pix} \
+        "unread" $unread] \
+    capture [list \
+        "held by case analysis" [concat {apb_clk scan_en test_mode test_capture_frl test_capture_pix} $scan_inputs] \
+        "cut by a false path" $scan_outputs \
+        "bounded with clock latency ignored" $resets \
+        "unread" $unread]]
+set untimed [dict create]
+foreach {reason names} [dict get $arcless $mode] {
+    foreach name $names {
+        dict set untimed $name $reason
+    }
+    puts "view_check_ports_model: without a check or an arc in $mode, $reason: [join $names {, }]"
+}
 
 # Read the flat slacks
 set flat [dict create]
@@ -261,7 +279,8 @@ if {[regexp -line {^\s*set_driving_cell} $constraints]} {
 # The budgets count from the reference register's clock arrival in the flat netlist. The wrapper
 # has no registers, so each budget is moved by that arrival: an input's by the late arrival for
 # setup and the early one for hold, an output's by the early arrival for setup and the late one
-# for hold. Lines on inner pins have nothing to act on and are left out.
+# for hold, and a delay given for both sides is split into the two. Lines on inner pins have
+# nothing to act on and are left out.
 set budgets [dict create]
 set dropped {}
 set unknown {}
@@ -275,7 +294,7 @@ foreach line [split $constraints \n] {
         lappend dropped [string trim $line]
         continue
     }
-    if {[regexp {^\s*(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.+)$} $line \
+    if {[regexp {^\s*(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+(?:-(max|min)\s+)?(\S+)\s+(.+)$} $line \
         -> command kind variable side value ports]} {
         if {![dict exists $budgets $variable] || ![dict exists $references [dict get $budgets $variable]]
             || ![string is double -strict $value]} {
@@ -283,9 +302,11 @@ foreach line [split $constraints \n] {
             continue
         }
         set clock [dict get $budgets $variable]
-        set arrival [dict get $references $clock [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]]
-        set moved [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
-        lappend lines "$command -clock $clock -$side $moved $ports"
+        foreach side [expr {$side eq "" ? {max min} : $side}] {
+            set arrival [dict get $references $clock [expr {($kind eq "input") == ($side eq "max") ? "late" : "early"}]]
+            set moved [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
+            lappend lines "$command -clock $clock -$side $moved $ports"
+        }
         continue
     }
     if {[regexp {at_mean_arrival|\{\*\}} $line]} {
@@ -317,15 +338,25 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Find the outputs that each input reaches through a combinational arc
+set reached [dict create]
+dict for {output list} $arcs {
+    foreach arc $list {
+        if {[string match combinational* [dict get $arc type]]} {
+            dict set reached [dict get $arc related] $output 1
+        }
+    }
+}
+
 # Compare each data port
-# The model's slack must equal the flat slack less the clock path credit of the flat worst path,
-# which the model cannot take. An input's flat setup slack is the one with the other data inputs
-# held at their limits, as the model's late arcs assume, and the move from ideal inputs is shown
-# beside it. Both sessions drive the ports ideally, so every input check is looked up at the first
-# point of its transition axes, and the tolerance is half the last digit that the model prints
-# (0.005 ps) and 0.001 ps for the single-precision sums near 5 ns. An output adds its load
-# interpolation error, the larger of the bound from the model's own points and the miss that the
-# flat netlist shows at the port's real load.
+# The model's slack must equal the flat slack less the side's clock path credit, which the model
+# cannot take. An input's flat setup slack is the one with the other data inputs held at their
+# limits, as the model's late arcs assume, and the move from ideal inputs is shown beside it. Both
+# sessions drive the ports ideally, so every input check is looked up at the first point of its
+# transition axes, and the tolerance is half the last digit that the model prints (0.005 ps) and
+# 0.001 ps for the single-precision sums near 5 ns. An output adds its load interpolation error,
+# the larger of the bound from the model's own points and the miss that the flat netlist shows at
+# the port's real load.
 set clock_ports [dict create frl_clk frl_clk pix_clk pix_clk apb_clk apb_clk scan_clk scan_clk]
 set rounding 0.006
 set worst [dict create]
@@ -339,26 +370,34 @@ foreach name [lsort -dictionary [dict keys $flat]] {
     set port [dict get $flat $name]
     set direction [dict get $port direction]
 
-    # Require arcs that name the port's own clock
+    # Require no check and no arc on a port that the mode leaves untimed
     set clocks [dict get $port clocks]
     set related {}
+    set inputs {}
     set pin_arcs [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
     foreach arc $pin_arcs {
-        lappend related [dict get $arc related]
+        if {[string match combinational* [dict get $arc type]]} {
+            lappend inputs [dict get $arc related]
+        } else {
+            lappend related [dict get $arc related]
+        }
     }
     set related [lsort -unique $related]
-    if {$name in $unread} {
-        if {[llength $related] || [dict get $port setup] ne "INF" || [dict get $port hold] ne "INF"} {
-            lappend differing "$name (listed as unread, but timed)"
+    set inputs [lsort -unique $inputs]
+    if {[dict exists $untimed $name]} {
+        set reason [dict get $untimed $name]
+        if {[llength $related] || [llength $inputs]} {
+            lappend differing "$name ($reason, but the model has arcs to {[concat $related $inputs]})"
+        }
+        if {[dict get $port setup] ne "INF" || [dict get $port hold] ne "INF"} {
+            lappend differing "$name ($reason, but timed in the flat netlist)"
         }
         continue
     }
-    if {$name in $asynchronous} {
-        if {[llength $related]} {
-            lappend differing "$name (a reset pin, but the model has arcs to {$related})"
-        }
-        continue
-    }
+
+    # Require arcs that name the port's own clock
+    # A combinational arc must start at a data input of the same clock, as the reset pins reach
+    # the handshake outputs in shift.
     if {![llength $related]} {
         lappend missing $name
         continue
@@ -367,12 +406,29 @@ foreach name [lsort -dictionary [dict keys $flat]] {
         lappend unclocked "$name (arcs to {$related}, constrained on {$clocks})"
         continue
     }
+    foreach input $inputs {
+        if {![dict exists $flat $input] || [dict get $flat $input direction] ne "input"
+            || [dict get $flat $input clocks] ne $clocks || [dict exists $untimed $input]} {
+            lappend unclocked "$name (a combinational arc from $input, constrained on {$clocks})"
+        }
+    }
 
     # Bound the load interpolation of the port
+    # An input's path through a combinational arc ends at an output, so the input takes the
+    # bound and the measured miss of every output that it reaches.
     set bound 0
+    set bends [dict create setup [dict get $port setup_bend] hold [dict get $port hold_bend]]
     if {$direction eq "output"} {
         set bound [load_bound $pin_arcs]
     } else {
+        if {[dict exists $reached $name]} {
+            foreach output [dict keys [dict get $reached $name]] {
+                set bound [expr {max($bound, [load_bound [dict get $arcs $output]])}]
+                foreach side {setup hold} {
+                    dict set bends $side [expr {max([dict get $bends $side], [dict get $flat $output ${side}_bend])}]
+                }
+            }
+        }
         foreach arc $pin_arcs {
             foreach entry [dict get $arc tables] {
                 set name_of_template [lindex $entry 1]
@@ -404,12 +460,12 @@ foreach name [lsort -dictionary [dict keys $flat]] {
         incr compared
         set credit [dict get $port ${side}_credit]
         set difference [expr {$model_slack - ($flat_slack - $credit)}]
-        set tolerance [expr {$rounding + max($bound, [dict get $port ${side}_bend])}]
+        set tolerance [expr {$rounding + max($bound, [dict get $bends $side])}]
         set ok [expr {abs($difference) <= $tolerance}]
         set shift [expr {$side eq "setup" ? [dict get $port shift] : 0}]
         set row "%-16s %-6s %-5s flat %9.3f held %6.3f credit %6.3f model %9.3f difference %8.3f bend %6.3f tolerance %6.3f ps%s"
         puts "view_check_ports_model: [format $row $name $direction $side $flat_slack $shift $credit $model_slack \
-            $difference [dict get $port ${side}_bend] $tolerance [expr {$ok ? "" : "  OUTSIDE"}]]"
+            $difference [dict get $bends $side] $tolerance [expr {$ok ? "" : "  OUTSIDE"}]]"
         if {!$ok} {
             lappend outside [format "%s %s %+.3f ps" $name $side $difference]
         }
@@ -425,13 +481,13 @@ foreach name [lsort -dictionary [dict keys $flat]] {
 dict for {key entry} $worst {
     puts [format "view_check_ports_model: worst of %-20s %-16s %+8.3f ps, tolerance %.3f ps, credit %.3f ps" $key {*}$entry]
 }
-verdict "arcs $corner" [expr {![llength $missing]}] \
+verdict "arcs $mode $corner" [expr {![llength $missing]}] \
     "data ports without an arc in the model: [some $missing]"
-verdict "related pins $corner" [expr {![llength $unclocked]}] \
+verdict "related pins $mode $corner" [expr {![llength $unclocked]}] \
     "data ports whose arcs name another clock than their constraints: [some $unclocked]"
-verdict "checked sides $corner" [expr {![llength $differing] && $compared > 0}] \
+verdict "checked sides $mode $corner" [expr {![llength $differing] && $compared > 0}] \
     "$compared sides compared, faults: [some $differing]"
-verdict "slacks $corner" [expr {![llength $outside] && $compared > 0}] \
+verdict "slacks $mode $corner" [expr {![llength $outside] && $compared > 0}] \
     "$compared sides compared, outside their tolerance: [llength $outside] [some $outside]"
 
 puts "view_check_ports_model: $passed passed, $failed failed"
