@@ -101,8 +101,10 @@ First review
    * - m1
      - At ``ACC_WIDTH`` 384 a partial DSC beat plus a full beat overflows the accumulator.
      - minor
-     - ``vid_ready`` falls while a whole 144-bit beat does not fit.
-     - bench: DSC lines with random valid gaps at the chosen ``ACC_WIDTH``
+     - ``vid_ready`` falls unless the beat it takes is placed in the next cycle, counting only the words
+       that surely leave, and while the line buffer is full, unless a further whole beat fits.
+     - bench: DSC lines with random valid gaps at the chosen ``ACC_WIDTH``, and the burst block at 384
+       and 512 (tests/widths)
    * - m2
      - The register file cannot sit at north centre under the north macro row.
      - minor

@@ -151,10 +151,13 @@ A line of the wrong length damages only itself:
 After a pix reset, a flush or a link disable, the formatter drops beats until a ``vid_sol`` beat with
 ``vid_sof``.
 
-Besides the line buffer, the formatter holds its accumulator and one finished word. It accepts a beat
-(``vid_ready`` high) only while a whole beat of the configured format fits in
-the accumulator, the descriptor FIFO has room, the pix domain holds a configuration copy and no flush is in
-progress. ``vid_ready`` also falls for two cycles after each line's first beat, so that the next
+Besides the line buffer, the formatter holds the beat in its stage 0, its accumulator and one finished
+word. Each beat places exactly its bit count of bits in the accumulator. It accepts a beat (``vid_ready``
+high) while the line buffer has room and the beat can be placed in the next cycle, counting the words that
+surely leave by then, or, while the line buffer is full, only while a further whole beat of the configured
+format fits in the accumulator. It also needs room in the descriptor FIFO, a configuration copy in the pix
+domain and no flush in progress. So at every ``ACC_WIDTH`` from 384 to 768 the formatter takes a beat on
+every cycle of a burst while the line buffer has room, but for the causes below. ``vid_ready`` also falls for two cycles after each line's first beat, so that the next
 descriptor always finds room, and while the zero words of a short line are written. A line that has all
 its beats is closed at its configured count even before ``vid_eol``, and the beats after it up to
 ``vid_eol`` count one long line. A line that a reset or a flush cuts is not counted.
@@ -824,7 +827,8 @@ Size
 ----
 
 ``ACC_WIDTH``, the formatter's accumulator width, is the size parameter: 512 bits planned, 384 to 768
-accepted. It sets only the formatter's buffering, since the link sets the throughput. The first synthesis
+accepted. It sets only the formatter's buffering, since the link sets the throughput, and the bench runs
+at 384 and 512 as well as at the block's value. The first synthesis
 at 512 gave 16,719 cells, and 768 adds about 1,300, so ``ACC_WIDTH`` is 768, the value that comes nearest
 the first estimate of 47,000 placed instances. The routed block has 28,330 placed instances without fill
 and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 synthesised cells, so the

@@ -98,8 +98,9 @@ module vid_formatter
   logic                   s0_clk;
 
   // packing and shift of the stage 0 beat
+  logic [143:0]           selected_bits;
   logic [143:0]           packed_bits;
-  logic [143:0]           dsc_mask;
+  logic [143:0]           beat_mask;
   logic [SHIFT_WIDTH-1:0] shifted;
 
   // accumulator
@@ -117,9 +118,13 @@ module vid_formatter
   logic [COUNT_WIDTH-1:0] sum_start;
   logic [COUNT_WIDTH-1:0] sum_start_end;
   logic [COUNT_WIDTH-1:0] room_limit;
+  logic [COUNT_WIDTH-1:0] fit_sum;
   logic [11:0]            pads_q;
   logic                   pre_done_q;
   logic                   out_free;
+  logic                   wr_valid_next;
+  logic                   out_free_next;
+  logic                   drain_next;
   logic                   drain;
   logic                   pad;
   logic                   do_pre;
@@ -130,6 +135,9 @@ module vid_formatter
   logic                   trigger_q;
   logic                   trigger_done;
   logic [7:0]             check_bits;
+  logic                   fit;
+  logic                   beat_room;
+  logic                   idle_room;
   logic                   room;
   logic                   clear;
 
@@ -372,29 +380,32 @@ module vid_formatter
     end
   end
 
-  // Keep the DSC bytes that belong to the line
-  always_comb begin
-    for (int i = 0; i < 144; i++)
-      dsc_mask[i] = 8'(i) < s0_bits_q;
-  end
-
   // Select the packing of the line's format
   always_comb begin
     logic [1:0] level;
     level = (s0_depth_q == DEPTH_8) ? 2'd0 : (s0_depth_q == DEPTH_10) ? 2'd1 : 2'd2;
     unique case ({s0_format_q, level})
-      {FORMAT_444, 2'd0}: packed_bits = gen_depth[0].packed_444;
-      {FORMAT_444, 2'd1}: packed_bits = gen_depth[1].packed_444;
-      {FORMAT_444, 2'd2}: packed_bits = gen_depth[2].packed_444;
-      {FORMAT_422, 2'd0}: packed_bits = gen_depth[0].packed_422;
-      {FORMAT_422, 2'd1}: packed_bits = gen_depth[1].packed_422;
-      {FORMAT_422, 2'd2}: packed_bits = gen_depth[2].packed_422;
-      {FORMAT_420, 2'd0}: packed_bits = gen_depth[0].packed_420;
-      {FORMAT_420, 2'd1}: packed_bits = gen_depth[1].packed_420;
-      {FORMAT_420, 2'd2}: packed_bits = gen_depth[2].packed_420;
-      default:            packed_bits = s0_data_q & dsc_mask;
+      {FORMAT_444, 2'd0}: selected_bits = gen_depth[0].packed_444;
+      {FORMAT_444, 2'd1}: selected_bits = gen_depth[1].packed_444;
+      {FORMAT_444, 2'd2}: selected_bits = gen_depth[2].packed_444;
+      {FORMAT_422, 2'd0}: selected_bits = gen_depth[0].packed_422;
+      {FORMAT_422, 2'd1}: selected_bits = gen_depth[1].packed_422;
+      {FORMAT_422, 2'd2}: selected_bits = gen_depth[2].packed_422;
+      {FORMAT_420, 2'd0}: selected_bits = gen_depth[0].packed_420;
+      {FORMAT_420, 2'd1}: selected_bits = gen_depth[1].packed_420;
+      {FORMAT_420, 2'd2}: selected_bits = gen_depth[2].packed_420;
+      default:            selected_bits = s0_data_q;
     endcase
   end
+
+  // Cut every beat to its bit count
+  // A beat of no bits, which WIDTH 0 gives, still carries pixels, and they must not reach the accumulator.
+  always_comb begin
+    for (int i = 0; i < 144; i++)
+      beat_mask[i] = 8'(i) < s0_bits_q;
+  end
+
+  assign packed_bits = selected_bits & beat_mask;
 
   // Shift to the beat's place in its word, in steps of four bits
   assign shifted = SHIFT_WIDTH'(packed_bits) << {s0_offset_q, 2'b00};
@@ -518,14 +529,35 @@ module vid_formatter
       reserved_next = vid_eol ? sum_start_end : sum_start;
     else
       reserved_next = vid_eol ? sum_next_end : sum_next;
-
-    if (!(accept && data_beat))
-      room = reserved_base <= room_limit;
-    else if (line_start)
-      room = vid_eol ? sum_start_end <= room_limit : sum_start <= room_limit;
-    else
-      room = vid_eol ? sum_next_end <= room_limit : sum_next <= room_limit;
   end
+
+  // Predict a sure drain next cycle
+  // The line buffer's room never shrinks in a cycle that writes no word, so wr_ready now with no word
+  // written now promises wr_ready next cycle.
+  assign wr_valid_next = out_free ? (drain || pad) : wr_valid;
+  assign out_free_next = !wr_valid_next || (!wr_valid && wr_ready);
+  assign drain_next    = out_free_next && reserved_base >= COUNT_WIDTH'(256);
+
+  // Check that the taken beat fits
+  // The beat is placed next cycle, after this cycle's drain and a sure drain next cycle. The limits carry
+  // this cycle's drain, so that the sum does not wait for it.
+  assign fit_sum = reserved_q + COUNT_WIDTH'(next_figures.bits);
+
+  always_comb begin
+    unique case ({drain, drain_next})
+      2'b00:   fit = fit_sum <= COUNT_WIDTH'(ACC_WIDTH);
+      2'b11:   fit = fit_sum <= COUNT_WIDTH'(ACC_WIDTH + 512);
+      default: fit = fit_sum <= COUNT_WIDTH'(ACC_WIDTH + 256);
+    endcase
+  end
+
+  // Select room by the port signals
+  // The whole-beat margin holds only while the line buffer is full, so that the formatter then keeps no more
+  // than its accumulator. A line start or a short line end holds the port anyway, so a taken beat is checked
+  // as a continuing one.
+  assign beat_room = sum_next <= room_limit || (wr_ready && fit);
+  assign idle_room = reserved_base <= room_limit || (wr_ready && !(s0_valid_q && !insert));
+  assign room      = (accept && data_beat) ? beat_room : idle_room;
 
   always_ff @(posedge clk) begin
     if (clear) begin
