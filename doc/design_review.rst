@@ -486,3 +486,83 @@ change asked for as an ECO. Both findings were worked by runs (run 13).
        OpenROAD extractor. Equal input slew, load, library cell and library order were tested and
        ruled out.
      - ``make correlate``; ``make test_views`` (sign-off slacks within 20 ps)
+
+Release 3.0 review
+------------------
+
+The plan's configuration copies, the crossing of the error counts and the formatter's buffering were
+reviewed after the changes of release 3.0, by a reviewer who had only the requirements, the plan and the
+interface and worked cases through them cycle by cycle. Findings that needed no change of the design were
+answered in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A pix reset with one or two pix_clk edges inside can end before the apb side samples the pix
+       domain's flag, and the crossing registers, cleared at the reset's end, then changed several bits
+       under a read that the flag no longer masked, so ERRORS could read a value that never existed.
+     - serious
+     - The crossing registers clear with the reset, and the apb side takes each count only when two
+       successive synchronised samples agree. A mixed sample lasts one apb_clk cycle and is dropped, at
+       any reset length and any clock ratio.
+     - tests/error_counts (pix resets of one to 60 edges, with synchronisers that resolve at random)
+   * - V2
+     - A short reset that the apb side does not see would leave the domain without its fresh copy, and
+       a request already high at the reset's end would close without a copy.
+     - none
+     - No fault: the domain holds its ask until a copy arrives, so the ask brings a copy in both cases.
+       The plan now says so.
+     - bench, resets and reset_phases runs
+   * - V3
+     - A VIDEO or WIDTH copy that reaches the formatter in mid-line would close the line at the new
+       length against its descriptor.
+     - none
+     - No fault: a line keeps the format, depth and width of its first beat. The plan now says so.
+     - bench, registers run (disable in mid-line, reprogram, enable)
+   * - V4
+     - The rule that a copy starts "only when no configuration write can complete in the next two
+       cycles" could not be built as written, the table of requests and the plan disagreed on a CTRL
+       write before another configuration write, and a refused write's wait was not given.
+     - major
+     - The documents give the built rule: a copy starts in a cycle with no configuration write on the
+       bus or with one that waits, the table has a row for each order, and a refused write completes
+       with no wait state and sends no copy.
+     - bench, registers run (consecutive transfers)
+   * - V5
+     - A fast clock stopped while its reset is not asserted leaves a copy unacknowledged, so a
+       configuration write waits until the clock runs again.
+     - major
+     - The interface and the integration notes require a fast clock to stop only while its reset is
+       asserted, after at least two of its cycles.
+     - bench, resets run (config_in_reset with frl_clk stopped inside the reset)
+   * - V6
+     - The interface gave only a full line buffer as a cause of ``vid_ready`` low.
+     - minor
+     - It also gives the two cycles after each line's first beat and the zero words of a short line.
+     - bench, buffers run (burst block)
+   * - V7
+     - At ``ACC_WIDTH`` 384 with 144-bit beats, a line whose last word holds 128 bits and the next line's
+       first beat need 400 bits.
+     - minor
+     - See the run record of release 3.0 for the stall found at the formatter's ports.
+     - formatter test (tests/formatter)
+   * - V8
+     - An apb reset during a copy clears the held values at the edge of the request, and a domain could
+       take a mixed copy until the reset-values copy arrives. A ``WIDTH`` above 16,380 pixels in 4:4:4,
+       4:2:2 or 4:2:0 has no defined outcome.
+     - minor
+     - Not changed in release 3.0 (no new feature): both are listed as open in the run record.
+     - none
+   * - V9
+     - ``ACC_WIDTH`` 768 is chosen to come nearest the instance estimate.
+     - none
+     - Kept: the requirements set the size parameter within its accepted range to come nearest the
+       estimate, and the width serves the formatter's buffering.
+     - none

@@ -74,7 +74,8 @@ Video port
 A beat is accepted on a rising pix_clk edge with ``vid_valid`` and ``vid_ready`` high. ``vid_ready`` does
 not wait for ``vid_valid``. The source may hold ``vid_valid`` high with ``vid_ready`` low for any time, and
 the beat is taken once ``vid_ready`` rises. ``vid_sof``, ``vid_sol`` and ``vid_eol`` are sampled with the
-beat. A one-beat line has both ``vid_sol`` and ``vid_eol``.
+beat. A one-beat line has both ``vid_sol`` and ``vid_eol``. Besides a full line buffer, ``vid_ready`` falls
+for two cycles after each line's first beat and while the zero words of a short line are written.
 
 Packet port
 ~~~~~~~~~~~
@@ -100,7 +101,8 @@ write to a configuration register (``LINK``, ``VIDEO``, ``WIDTH``, ``PACE`` and 
 configuration copy is in flight to either fast domain, which takes a few cycles of the slower of apb_clk
 and the domain's clock. A ``CTRL`` write also waits for the copies not yet sent, and the configuration write
 after it waits until both domains have taken its copy. A domain held in reset takes no copy, so no write
-waits for it.
+waits for it. Stop a fast domain's clock only while its reset is asserted, after at least two cycles of
+that clock, or a configuration write waits until the clock runs again.
 ``apb_pslverr`` is high with ``apb_pready`` for an unmapped address, a write to a read-only register, a
 write to ``LINK``, ``VIDEO``, ``WIDTH`` or ``PACE`` while ``CTRL.link_enable`` is set, and a write of the
 reserved depth. A refused write changes nothing. ``apb_paddr[1:0]`` is ignored.
@@ -160,8 +162,9 @@ Registers
 
 Unused bits read as zero. ``STATUS`` and ``ERRORS`` are copied from the frl and pix domains through
 synchronisers, so they follow an event after a few cycles. They follow their domains, so an apb reset alone
-does not clear them. The counters of ``ERRORS`` are cleared by a pix reset, read as zero while it is
-asserted, and after an event move by one count a pix_clk cycle until they reach the count. In 4:4:4, 4:2:2 and 4:2:0 a width of at most 16,380 pixels is supported, and in DSC mode up to
+does not clear them. The counters of ``ERRORS`` are cleared by a pix reset and read as zero a few apb_clk
+cycles after it is asserted. After an event a counter moves by one count a pix_clk cycle until it reaches
+the count. In 4:4:4, 4:2:2 and 4:2:0 a width of at most 16,380 pixels is supported, and in DSC mode up to
 65,535 bytes.
 
 Where requests meet
@@ -176,8 +179,10 @@ Where requests meet
      - the write waits, then completes, and a new copy carries it
    * - writes to ``LINK``, ``VIDEO``, ``WIDTH`` and ``PACE`` on consecutive transfers
      - they complete with no wait state once the copies before them have been taken, and share one copy
-   * - a ``CTRL`` write on the transfer before or after another configuration write
-     - the ``CTRL`` write and the write after it wait, so that each ``CTRL`` write has a copy of its own
+   * - a ``CTRL`` write on the transfer after another configuration write
+     - the ``CTRL`` write waits until the earlier write's copy has been taken, and has a copy of its own
+   * - a configuration write on the transfer after a ``CTRL`` write
+     - the write waits until both domains have taken the ``CTRL`` write's copy
    * - a configuration write while the frl or pix domain is held in reset
      - the write completes within a few cycles, and the domain takes the values when its reset ends
    * - ``CTRL.link_enable`` set while a flush is in progress

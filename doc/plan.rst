@@ -134,7 +134,8 @@ Lines and descriptors
 A line is the beats from a beat with ``vid_sol`` to the next beat with ``vid_eol``. A frame starts with a
 line whose first beat also has ``vid_sof``. When the line starts, the formatter writes a descriptor to the
 line buffer's four-entry FIFO: the line length in characters (16 bits) from the configuration, and whether
-the line starts a frame. Lines longer than the buffer are sent while they arrive.
+the line starts a frame. A line keeps the format, depth and width of its first beat, and a configuration
+copy that arrives during a line applies from the next line. Lines longer than the buffer are sent while they arrive.
 
 A line of the wrong length damages only itself:
 
@@ -420,20 +421,29 @@ Configuration
 
 The register file holds the configuration in the apb domain, and each of the frl and pix domains holds a
 copy. A copy moves by a four-phase handshake: the apb side holds the values stable while its request is
-high, and the other domain takes them when the synchronised request rises. A copy is sent after every
-write to a configuration register and when a domain asks for one at the end of its reset. A configuration
-write waits (``apb_pready`` low) while a copy is in flight. Lane count, video format and width, and pacing
-change only while the link is disabled, and a write to them while it is enabled is refused with
-``apb_pslverr``. A ``CTRL`` write waits until the copies of earlier writes have been taken, and the next
-configuration write waits until both domains have taken the ``CTRL`` write's copy, so the frl domain sees
-every change of ``link_enable`` and stops the link before a new lane count arrives. Each domain passes a
-flag that is low in its reset to the apb side, which drops the domain's copy and its request while the flag
-is low, so no write waits for a domain in reset. A domain takes a copy only on a request that rises after
-its reset, and acknowledges without taking one that was already high, then asks for a fresh copy. The link starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress, and stops
-only when the copy clears it or the frl domain is reset. A flush does not stop a running link. Every
-accepted configuration write sends a copy to both domains. Writes to ``LINK``, ``VIDEO``, ``WIDTH`` and
-``PACE`` on consecutive transfers share one copy, since a copy starts only when no configuration write
-can complete in the next two cycles. ``WIDTH`` keeps all 16 bits, and bits 1:0 read and copy as zero unless the format is DSC.
+high, and the other domain takes them when the synchronised request rises. Lane count, video format and
+width, and pacing change only while the link is disabled, and a write to them while it is enabled is
+refused with ``apb_pslverr``. A refused write completes with no wait state and sends no copy. The link
+starts when the frl copy has ``CTRL.link_enable`` set and no flush is in progress, and stops only when the
+copy clears it or the frl domain is reset. A flush does not stop a running link.
+
+Every accepted configuration write sends a copy to both domains. A copy starts in a cycle with no
+configuration write on the bus, or with one that waits, so writes to ``LINK``, ``VIDEO``, ``WIDTH`` and
+``PACE`` on consecutive transfers complete with no wait state and share one copy. A configuration write
+waits (``apb_pready`` low) while a copy is in flight. A ``CTRL`` write also waits until the copies of
+earlier writes have been sent and taken, and the next configuration write waits until both domains have
+taken the ``CTRL`` write's copy. So the frl domain sees every change of ``link_enable``, and stops the link
+before a new lane count arrives.
+
+A domain's reset clears its copy. At the end of the reset the domain asks for a fresh copy and holds the
+ask until one arrives, and its ports stay closed until then. Each domain also sends the apb side a flag
+that is low in its reset, and while the flag is low the apb side drops that domain's pending copy and
+request, so no write waits for a domain held in reset. A reset too short for the apb side to see changes
+nothing here, because the ask brings the copy. A domain takes a copy only on a request that rises after
+its reset. A request that is already high when the reset ends is acknowledged without being taken, since
+the apb side may have dropped it and be writing, and the ask then brings a fresh copy. A domain whose clock
+is stopped while its reset is not asserted takes no copy, so a configuration write then waits until the
+clock runs again. ``WIDTH`` keeps all 16 bits, and bits 1:0 read and copy as zero unless the format is DSC.
 
 Clocks
 ------
@@ -465,9 +475,11 @@ Clocks
 frl_clk, pix_clk and apb_clk are asynchronous to each other. Every crossing between them goes through a
 ``cdc_sync``: single control bits directly, pointers and counters as Gray code, and configuration words as
 data held stable under a synchronised request. The error counts cross from registers that step one count
-a pix_clk cycle towards each count, so their Gray code changes one bit at a time. These registers hold
-through a pix reset and are cleared in the first cycle after it, while the apb side still reads ``ERRORS``
-as zero, and it reads them again one apb_clk cycle after the pix domain's flag has passed its synchroniser. In the constraints each crossing keeps a
+a pix_clk cycle towards each count, so their Gray code changes one bit at a time. A pix reset clears these
+registers at once, several bits together, so the apb side takes each count only when two successive
+synchronised samples agree. A sample that mixes old and new bits lasts one apb_clk cycle, because the counts
+then hold for many cycles, and it is dropped. The apb side's synchronisers and these sample registers have
+no reset. In the constraints each crossing keeps a
 ``set_max_delay -ignore_clock_latency`` bound of one period of the faster clock and a hold false path,
 written between the two clocks, so that paths under one clock are never excepted.
 

@@ -104,8 +104,8 @@ module apb_regs
   logic [7:0]  short_gray_q;
   logic [7:0]  long_gray_q;
   logic [23:0] errors_gray_sync;
-  logic        errors_live_q;
-  logic [23:0] errors_count;
+  logic [23:0] errors_gray_last_q;
+  logic [23:0] errors_gray_held_q;
   logic [23:0] errors_value;
 
   // Gray code of the count after this one
@@ -351,34 +351,30 @@ module apb_regs
   end
 
   // Step each crossing count one count a cycle towards its count
-  // A count can rise by two in one cycle, and its Gray code would then change two bits. The crossing
-  // registers hold through a pix reset and are cleared in the first cycle after it, while the apb side
-  // still ignores them (errors_live_q).
+  // A count can rise by two in one cycle, and its Gray code would then change two bits.
   always_ff @(posedge pix_clk) begin
-    if (pix_rst_n) begin
-      if (!pix_live_q) begin
-        drops_sent_q <= '0;
-        short_sent_q <= '0;
-        long_sent_q  <= '0;
-        drops_gray_q <= '0;
-        short_gray_q <= '0;
-        long_gray_q  <= '0;
+    if (!pix_rst_n) begin
+      drops_sent_q <= '0;
+      short_sent_q <= '0;
+      long_sent_q  <= '0;
+      drops_gray_q <= '0;
+      short_gray_q <= '0;
+      long_gray_q  <= '0;
+    end
+    else begin
+      if (drops_sent_q != pix_packets_dropped) begin
+        drops_sent_q <= drops_sent_q + 8'd1;
+        drops_gray_q <= gray_next(drops_sent_q);
       end
-      else begin
-        if (drops_sent_q != pix_packets_dropped) begin
-          drops_sent_q <= drops_sent_q + 8'd1;
-          drops_gray_q <= gray_next(drops_sent_q);
-        end
 
-        if (short_sent_q != pix_short_lines) begin
-          short_sent_q <= short_sent_q + 8'd1;
-          short_gray_q <= gray_next(short_sent_q);
-        end
+      if (short_sent_q != pix_short_lines) begin
+        short_sent_q <= short_sent_q + 8'd1;
+        short_gray_q <= gray_next(short_sent_q);
+      end
 
-        if (long_sent_q != pix_long_lines) begin
-          long_sent_q <= long_sent_q + 8'd1;
-          long_gray_q <= gray_next(long_sent_q);
-        end
+      if (long_sent_q != pix_long_lines) begin
+        long_sent_q <= long_sent_q + 8'd1;
+        long_gray_q <= gray_next(long_sent_q);
       end
     end
   end
@@ -396,22 +392,25 @@ module apb_regs
     .q   (errors_gray_sync)
   );
 
-  // Read the counts one cycle after the pix domain is seen out of reset
-  // The crossing registers are cleared in the cycle in which pix_live_q rises, so their synchronised
-  // value is settled one apb_clk cycle after the live flag's.
+  // Take each count only when two successive samples agree
+  // A pix reset clears the counts in one cycle, several bits at once, and a sample across that edge
+  // may mix old and new bits. The mix lasts one sample, because the counts then hold for many cycles.
+  // These registers have no reset, so that an apb reset alone leaves the counts readable.
   always_ff @(posedge apb_clk) begin
-    errors_live_q <= pix_live_sync;
+    errors_gray_last_q <= errors_gray_sync;
+    for (int field = 0; field < 3; field++) begin
+      if (errors_gray_sync[8*field +: 8] == errors_gray_last_q[8*field +: 8])
+        errors_gray_held_q[8*field +: 8] <= errors_gray_sync[8*field +: 8];
+    end
   end
 
   // Decode each Gray count
   always_comb begin
     for (int field = 0; field < 3; field++) begin
-      errors_count[8*field+7] = errors_gray_sync[8*field+7];
+      errors_value[8*field+7] = errors_gray_held_q[8*field+7];
       for (int i = 6; i >= 0; i--)
-        errors_count[8*field+i] = errors_count[8*field+i+1] ^ errors_gray_sync[8*field+i];
+        errors_value[8*field+i] = errors_value[8*field+i+1] ^ errors_gray_held_q[8*field+i];
     end
   end
-
-  assign errors_value = errors_live_q ? errors_count : '0;
 
 endmodule
