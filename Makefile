@@ -23,7 +23,7 @@ LAYOUT_SIGNOFF := $(SIGNOFF)
 
 .PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
 	cts repair route fill final gds views measure paths probe_writer signoff \
-	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
+	equivalence early check_floorplan flow_ci ci signoff_design signoff_standin clean FORCE
 
 all: cts_trial
 
@@ -378,6 +378,25 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 # Design and bench sign-off
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
+
+# Stand-in bench for the checks that simulate netlists
+# The locked bench passes its ACC_WIDTH parameter to the design, and a netlist has no parameter, so
+# sign-off's mutants, gate-level runs and workload activity cannot build it (tb/pending). This copy
+# instantiates the design at its own width and is used by a stand-in run of those checks alone.
+STANDIN := build/standin
+
+$(STANDIN)/design.json: design.json tb/frltx_tb.sv
+	@mkdir -p $(STANDIN)/tb
+	@sed 's/^\(\s*frltx\) #(.ACC_WIDTH(ACC_WIDTH)) dut (/\1 dut (/' tb/frltx_tb.sv > $(STANDIN)/tb/frltx_tb.sv
+	@[ "$$(diff tb/frltx_tb.sv $(STANDIN)/tb/frltx_tb.sv | grep -c '^>')" -eq 1 ] \
+	|| { echo "standin: the bench copy must differ from tb/frltx_tb.sv in exactly one line"; exit 1; }
+	@sed 's|"tb/frltx_tb.sv"|"$(STANDIN)/tb/frltx_tb.sv"|' design.json > $@
+	@grep -q '"$(STANDIN)/tb/frltx_tb.sv"' $@ || { echo "standin: design.json names no tb/frltx_tb.sv"; rm -f $@; exit 1; }
+	@echo "standin: bench copy without the parameter override in $(STANDIN)"
+
+signoff_standin: $(STANDIN)/design.json $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds
+	signoff run $(SIGNOFF) -D design_file=$(STANDIN)/design.json --only bench,size,gatesim,mutants,power,ir,goals \
+	--out build/signoff/standin
 
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb

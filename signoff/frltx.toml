@@ -1,7 +1,13 @@
 # Sign-off configuration of frltx
 
 include = "signoff/frltx.limits.toml"
-design = "design.json"
+design = "$design_file"
+
+# Design file
+# make signoff_standin points this at a copy whose bench instantiates the design at its own width, for
+# the checks that simulate netlists (tb/pending).
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/flow/synth/frltx.v"
