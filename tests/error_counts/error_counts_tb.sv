@@ -5,17 +5,45 @@ module error_counts_tb;
   import frltx_model_pkg::*;
 
   // Windows, in apb_clk intervals between falling edges
-  // A read may still show a count that the reference held in the read's own interval or the three before
-  // it. The slowest path is a pix reset, seen through the live flag: two synchroniser stages, errors_live_q
-  // and the read data register, one rising edge each. The capture window can delay the first stage by an
-  // edge, but only for a change less than 1 ns before that edge, and such a change falls in the interval
-  // that ends after the edge.
-  parameter int WINDOW = 4;
+  // A read in interval k returns the held register as the rising edge in interval k-1 left it. There it
+  // took the second synchroniser stage, the first stage's capture at the edge in interval k-3, if that
+  // agreed with errors_gray_last_q, the capture at the edge in interval k-4, and otherwise kept the value
+  // of an older agreeing pair. A read therefore shows the capture of interval k-j, for j from 3 up to the
+  // first interval whose capture must agree with the one before. The bench marks such an interval steady
+  // where its model of the crossing registers did not move from 1 ns (the capture window) before the
+  // earlier edge to the later edge. A capture is a count the crossing registers held in its own interval,
+  // never above the reference, so a read may not exceed the most the reference held from that steady
+  // interval to interval k. The window keeps the read's own interval and the two before it, which no read
+  // can show, so that a faster crossing also passes.
+  // While the count is still, the window is the four intervals k-3 to k. A pix reset that clears the
+  // count from 1 ns before the edge in interval k-4 up to the edge in interval k-3 can leave the old count
+  // in ERRORS, and the window then reaches interval k-4, where the old count stands. A count that moves at
+  // every rising edge keeps its captures from agreeing, and ERRORS keeps an older value until the count
+  // stops, so the window reaches back that far, up to the history kept. The longest window is reported.
+  parameter int READ_DELAY = 3;
 
-  // A read five intervals after the last change of the reference or the last pix reset must equal it. The
-  // crossing registers catch up within two pix_clk cycles, and the synchronisers and the read data
-  // register add three rising apb_clk edges, or four with a late capture.
-  parameter int SETTLE = 5;
+  // A read six intervals after the last change of the reference or the last pix reset must equal it.
+  // The crossing registers catch up within two pix_clk cycles (3.4 ns) of a change late in interval k-6,
+  // before the capture window of the edge in interval k-4 opens, 6.5 ns after that interval ends. A change
+  // late in interval k-5 can still step them inside that window, and the read then shows an older count.
+  // The bench reports how far the crossing registers fell behind.
+  parameter int SETTLE = 6;
+
+  // A read below the previous one needs a pix reset that cleared the crossing registers after the
+  // earliest capture the previous read could show, less the capture window, and before the read. It may
+  // then show no more than the count held after that clear. A capture that mixes old and cleared bits
+  // decodes to some other count, which fails this rule or the window above unless the reference held it.
+
+  // intervals kept for the windows
+  parameter int HISTORY = 64;
+
+  // intervals counted as near a pix reset in the messages
+  localparam int NEAR_RESET = 15;
+
+  // clock periods and the synchroniser model's capture window, in ns
+  localparam realtime PIX_HALF = 0.84175;
+  localparam realtime APB_PERIOD = 5.0;
+  localparam realtime CAPTURE = 1.0;
 
   // stimulus
   localparam int BURSTS = 40;
@@ -38,8 +66,8 @@ module error_counts_tb;
     forever #0.5 frl_clk = !frl_clk;
   end
 
-  always #0.84175 pix_clk = !pix_clk;
-  always #2.5 apb_clk = !apb_clk;
+  always #(PIX_HALF) pix_clk = !pix_clk;
+  always #(APB_PERIOD / 2) apb_clk = !apb_clk;
 
   // ports
   logic [143:0] vid_data = '0;
@@ -86,6 +114,7 @@ module error_counts_tb;
   bit no_resets = 1'b0;
   bit no_double = 1'b0;
   int reset_edges_min = 2;
+  int resets_per_burst = 3;
 
   int errors = 0;
 
@@ -108,6 +137,57 @@ module error_counts_tb;
   longint increments [3] = '{default: 0};
   longint double_steps = 0;
   logic [7:0] highest [3] = '{default: '0};
+
+  // Model of the crossing registers
+  // They step one count a pix_clk cycle towards the reference and are cleared with it by the pix reset.
+  // The bench takes from the model only the times at which they move and are cleared.
+  logic [7:0] crossing [3] = '{default: '0};
+  logic [7:0] last_count [3] = '{default: '0};
+  realtime    moves [3][4] = '{default: '{default: -1.0e9}};
+  int         move_slot [3] = '{default: 0};
+  realtime    drop_time [3] = '{default: -1.0e9};
+  logic [7:0] after_drop [3] = '{default: '0};
+  int         most_behind = 0;
+  bit         started = 1'b0;
+
+  function automatic void note_move(int f, realtime edge_time);
+    moves[f][move_slot[f]] = edge_time;
+    move_slot[f] = (move_slot[f] + 1) % 4;
+  endfunction
+
+  // Step the model for the rising pix_clk edge just passed
+  function automatic void step_crossing();
+    realtime    edge_time;
+    logic [7:0] count;
+    edge_time = $realtime - PIX_HALF;
+    for (int f = 0; f < 3; f++) begin
+      count = reference[8*f +: 8];
+      if (count < last_count[f]) begin
+        if (crossing[f] != 0) begin
+          crossing[f] = '0;
+          note_move(f, edge_time);
+          drop_time[f] = edge_time;
+          after_drop[f] = count;
+        end
+      end
+      else if (crossing[f] != last_count[f]) begin
+        crossing[f]++;
+        note_move(f, edge_time);
+      end
+      if (started && int'(count) - int'(crossing[f]) > most_behind)
+        most_behind = int'(count) - int'(crossing[f]);
+      last_count[f] = count;
+    end
+  endfunction
+
+  // Tell whether the captures at an edge and at the edge before must agree
+  // The last four moves always include the latest one up to the edge, since at most two follow it.
+  function automatic bit steady_at(int f, realtime edge_time);
+    for (int i = 0; i < 4; i++)
+      if (moves[f][i] > edge_time - APB_PERIOD - CAPTURE && moves[f][i] <= edge_time)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Note a change of the reference
   // The counts move on rising pix_clk edges, which never meet a falling edge of either clock, so a read of
@@ -132,26 +212,45 @@ module error_counts_tb;
         peak[f] = new_count;
       if (new_count > highest[f] && !in_reset)
         highest[f] = new_count;
+      if (drop_time[f] >= 0.0 && new_count > after_drop[f])
+        after_drop[f] = new_count;
     end
     current = reference;
   endfunction
 
-  always @(negedge pix_clk)
+  always @(negedge pix_clk) begin
+    step_crossing();
     note_reference();
+  end
 
   // Close an interval on every apb_clk falling edge
+  // Each interval keeps the time of its rising apb_clk edge, the most each count held, whether the
+  // captures at that edge and the edge before must agree, and any clear of the crossing registers.
   longint      tick = 0;
-  logic [7:0]  history [3][WINDOW] = '{default: '{default: '0}};
+  realtime     edge_times [HISTORY] = '{default: -1.0e9};
+  logic [7:0]  peaks [HISTORY][3] = '{default: '{default: '0}};
+  bit          steady [HISTORY][3] = '{default: '{default: 1'b1}};
+  realtime     drop_times [HISTORY][3] = '{default: '{default: -1.0e9}};
+  logic [7:0]  after_drops [HISTORY][3] = '{default: '{default: '0}};
   longint      last_reset_tick = 0;
   longint      last_change_tick = 0;
   event        interval_closed;
 
   always @(negedge apb_clk) begin
+    int      slot;
+    realtime edge_time;
     note_reference();
     tick++;
+    slot = int'(tick % HISTORY);
+    edge_time = $realtime - APB_PERIOD / 2;
+    edge_times[slot] = edge_time;
     for (int f = 0; f < 3; f++) begin
-      history[f][int'(tick % WINDOW)] = peak[f];
+      peaks[slot][f] = peak[f];
+      steady[slot][f] = steady_at(f, edge_time);
+      drop_times[slot][f] = drop_time[f];
+      after_drops[slot][f] = after_drop[f];
       peak[f] = current[8*f +: 8];
+      drop_time[f] = -1.0e9;
     end
     if (in_reset)
       last_reset_tick = tick;
@@ -173,15 +272,55 @@ module error_counts_tb;
   longint      final_settled_reads = 0;
   bit          stimulus_done = 1'b0;
   bit          have_last = 1'b0;
-  longint      last_read_tick = 0;
   logic [7:0]  last_value [3];
+  longint      last_oldest [3];
+  longint      longest_wait [3] = '{default: 0};
+  longint      long_windows [3] = '{default: 0};
 
-  function automatic logic [7:0] window_peak(int f);
+  function automatic int slot_of(longint interval);
+    return int'(interval % HISTORY);
+  endfunction
+
+  // Find the oldest interval whose capture a read can show
+  // The search stops three short of the history, so that the next read still finds this read's oldest.
+  function automatic longint oldest_capture(int f);
+    for (int j = READ_DELAY; j <= HISTORY - 3; j++)
+      if (tick - j <= 0 || steady[slot_of(tick - j)][f])
+        return tick - j;
+    error($sformatf("read %0d: the %s captures agreed at no edge from %0d to %0d intervals back", reads,
+                    field_names[f], READ_DELAY, HISTORY - 3));
+    return tick - (HISTORY - 3);
+  endfunction
+
+  function automatic logic [7:0] window_peak(int f, longint oldest);
     logic [7:0] value;
     value = '0;
-    for (int i = 0; i < WINDOW; i++)
-      if (history[f][i] > value)
-        value = history[f][i];
+    for (longint m = oldest; m <= tick; m++)
+      if (peaks[slot_of(m)][f] > value)
+        value = peaks[slot_of(m)][f];
+    return value;
+  endfunction
+
+  // Find the most a count held after a clear between the previous read's captures and this read's
+  // Sets cleared only where the crossing registers were cleared in that time.
+  function automatic logic [7:0] peak_after_clear(int f, longint previous_oldest, output bit cleared);
+    logic [7:0] value;
+    realtime    earliest;
+    realtime    latest;
+    value = '0;
+    cleared = 1'b0;
+    earliest = edge_times[slot_of(previous_oldest)] - CAPTURE;
+    latest = edge_times[slot_of(tick)];
+    for (longint m = previous_oldest; m <= tick; m++) begin
+      if (cleared) begin
+        if (peaks[slot_of(m)][f] > value)
+          value = peaks[slot_of(m)][f];
+      end
+      else if (drop_times[slot_of(m)][f] > earliest && drop_times[slot_of(m)][f] <= latest) begin
+        cleared = 1'b1;
+        value = after_drops[slot_of(m)][f];
+      end
+    end
     return value;
   endfunction
 
@@ -189,29 +328,46 @@ module error_counts_tb;
   function automatic void check_read(logic [31:0] data);
     logic [7:0] value;
     logic [7:0] limit;
+    logic [7:0] after_clear;
+    longint     oldest;
     string      where;
     bit         settled;
     bit         near_reset;
+    bit         cleared;
     reads++;
-    near_reset = tick - last_reset_tick < 3 * WINDOW;
+    near_reset = tick - last_reset_tick < NEAR_RESET;
     where = near_reset ? ", near a pix reset" : "";
     settled = tick - last_change_tick >= SETTLE;
     if (data[31:24] != 8'h0)
       error($sformatf("read %0d: ERRORS bits 31:24 are %02h", reads, data[31:24]));
     for (int f = 0; f < 3; f++) begin
       value = data[8*f +: 8];
-      limit = window_peak(f);
+      oldest = oldest_capture(f);
+      if (tick - oldest > longest_wait[f])
+        longest_wait[f] = tick - oldest;
+      if (tick - oldest > READ_DELAY + 1)
+        long_windows[f]++;
+      limit = window_peak(f, oldest);
       if (value > limit) begin
         above[f]++;
         far[f] += !near_reset;
         error($sformatf("read %0d: %s read as %0d, above %0d, the most the count held in the last %0d intervals%s",
-                        reads, field_names[f], value, limit, WINDOW, where));
+                        reads, field_names[f], value, limit, tick - oldest + 1, where));
       end
-      if (have_last && last_reset_tick < last_read_tick - (WINDOW - 1) && value < last_value[f]) begin
-        below[f]++;
-        far[f] += !near_reset;
-        error($sformatf("read %0d: %s read as %0d, below the previous read %0d%s", reads, field_names[f], value,
-                        last_value[f], where));
+      if (have_last && value < last_value[f]) begin
+        after_clear = peak_after_clear(f, last_oldest[f], cleared);
+        if (!cleared) begin
+          below[f]++;
+          far[f] += !near_reset;
+          error($sformatf("read %0d: %s read as %0d, below the previous read %0d, with no pix reset between%s",
+                          reads, field_names[f], value, last_value[f], where));
+        end
+        else if (value > after_clear) begin
+          below[f]++;
+          far[f] += !near_reset;
+          error($sformatf("read %0d: %s read as %0d, below the previous read %0d and above %0d, the most after the pix reset%s",
+                          reads, field_names[f], value, last_value[f], after_clear, where));
+        end
       end
       if (settled && value != current[8*f +: 8]) begin
         unsettled[f]++;
@@ -219,6 +375,7 @@ module error_counts_tb;
                         field_names[f], value, tick - last_change_tick, current[8*f +: 8]));
       end
       last_value[f] = value;
+      last_oldest[f] = oldest;
     end
     if (settled) begin
       settled_reads++;
@@ -226,7 +383,6 @@ module error_counts_tb;
         final_settled_reads++;
     end
     have_last = 1'b1;
-    last_read_tick = tick;
   endfunction
 
   // Read ERRORS back to back until the stimulus has ended and settled
@@ -555,6 +711,7 @@ module error_counts_tb;
     no_resets = $test$plusargs("no_resets");
     no_double = $test$plusargs("no_double");
     void'($value$plusargs("reset_edges_min=%d", reset_edges_min));
+    void'($value$plusargs("resets_per_burst=%d", resets_per_burst));
 
     // Release the resets and configure the link
     #20;
@@ -569,9 +726,11 @@ module error_counts_tb;
     apb_write(ADDR_PACE, 32'h0);
     apb_write(ADDR_CTRL, 32'h1);
     $display("configured: 4:4:4 at 8 bits, width 16, link enabled");
+    started = 1'b1;
 
     // Run the bursts with reads throughout
-    // Every fourth burst has no reset, so that the counts also climb past 128.
+    // Every fourth burst has no reset, so that the counts also climb past 128, and the others have several
+    // for the clears that the held register must filter.
     fork
       read_loop();
       begin
@@ -579,11 +738,12 @@ module error_counts_tb;
           fork
             send_video(PATTERNS);
             send_packets(PACKETS);
-            if (!no_resets && burst % 4 != 1) begin
-              #(1.0 * $urandom_range(1500, 100));
-              edges = ($urandom_range(3) == 0) ? $urandom_range(60, 20) : $urandom_range(8, reset_edges_min);
-              pulse_pix_reset(edges);
-            end
+            if (!no_resets && burst % 4 != 1)
+              repeat (resets_per_burst) begin
+                #(1.0 * $urandom_range(1500, 100));
+                edges = ($urandom_range(3) == 0) ? $urandom_range(60, 20) : $urandom_range(8, reset_edges_min);
+                pulse_pix_reset(edges);
+              end
           join
           repeat (QUIET)
             @(interval_closed);
@@ -607,8 +767,12 @@ module error_counts_tb;
              packets_sent[PACKET_UNENDED]);
     $display("link: %0d lines, %0d islands, %0d packets cleared by a pix reset, %0d framing blocks checked",
              lines_seen, islands, packets_lost, framing.blocks_checked);
-    $display("synchroniser of ERRORS: %0d bit captures inside the window, %0d taken late",
-             dut.u_regs.u_errors_sync.window_bits, dut.u_regs.u_errors_sync.late_bits);
+    $display("synchroniser of ERRORS: %0d bit captures inside the window, %0d taken late, %0d captures split a count",
+             dut.u_regs.u_errors_sync.window_bits, dut.u_regs.u_errors_sync.late_bits,
+             dut.u_regs.u_errors_sync.split_captures);
+    $display("windows: longest %0d/%0d/%0d intervals, %0d/%0d/%0d reads past %0d, crossing registers at most %0d counts behind",
+             longest_wait[0] + 1, longest_wait[1] + 1, longest_wait[2] + 1, long_windows[0], long_windows[1],
+             long_windows[2], READ_DELAY + 2, most_behind);
     unsent = 0;
     foreach (sent_epochs[i])
       if (sent_epochs[i] == pix_resets)
@@ -626,6 +790,8 @@ module error_counts_tb;
       error("no pix reset");
     if (dut.u_regs.u_errors_sync.late_bits == 0)
       error("the synchroniser model never took a bit late");
+    if (dut.u_regs.u_errors_sync.split_captures == 0)
+      error("the synchroniser model never split a count");
     if (lines_seen == 0 || islands == 0)
       error("no line or no island on the link");
     $display("failed reads: above %0d/%0d/%0d, below %0d/%0d/%0d, settled %0d/%0d/%0d, far from a pix reset %0d/%0d/%0d",

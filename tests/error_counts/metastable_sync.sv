@@ -12,6 +12,10 @@ module cdc_sync #(
   // A bit that changed less than this before the edge resolves to its old or new value
   localparam realtime WINDOW = 1.0;
 
+  // Count splits within groups of this many bits, the fields of ERRORS
+  localparam int FIELD = 8;
+  localparam int GROUPS = (WIDTH + FIELD - 1) / FIELD;
+
   logic [WIDTH-1:0] sync_q [STAGES];
   logic [WIDTH-1:0] seen;
   logic [WIDTH-1:0] prior;
@@ -21,6 +25,7 @@ module cdc_sync #(
   // counts read by the testbench
   longint           window_bits = 0;
   longint           late_bits = 0;
+  longint           split_captures = 0;
 
   // Seed each instance from +sync_seed and its own name
   initial begin
@@ -57,17 +62,30 @@ module cdc_sync #(
   end
 
   // Resolve the first stage bit by bit, and shift the others
+  // A group with one bit taken late and another taken new is a split capture, a mix of two values.
   always @(posedge clk) begin
     logic [WIDTH-1:0] first;
+    bit               late [GROUPS];
+    bit               taken [GROUPS];
     first = d;
+    for (int g = 0; g < GROUPS; g++) begin
+      late[g] = 1'b0;
+      taken[g] = 1'b0;
+    end
     for (int i = 0; i < WIDTH; i++)
       if ($realtime - changed[i] < WINDOW) begin
         window_bits++;
         if (coin()) begin
           first[i] = prior[i];
           late_bits++;
+          late[i / FIELD] = 1'b1;
         end
+        else
+          taken[i / FIELD] = 1'b1;
       end
+    for (int g = 0; g < GROUPS; g++)
+      if (late[g] && taken[g])
+        split_captures++;
     sync_q[0] <= first;
     for (int i = 1; i < STAGES; i++)
       sync_q[i] <= sync_q[i-1];
