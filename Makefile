@@ -423,7 +423,7 @@ FORCE:
 # ------------------------------------------------------------------------------------------------
 
 .PHONY: tests test_check_floorplan test_occ test_latency test_xcheck test_scan test_frame \
-	test_read_enable test_error_counts test_widths
+	test_read_enable test_error_counts test_formatter test_widths
 
 # Floorplan check on bad layouts
 test_check_floorplan: $(FLOW)/6_place_detail.def
@@ -473,12 +473,17 @@ test_error_counts:
 	@echo "tests: error counts across the crossing"
 	tests/error_counts/run rtl build/tests/error_counts
 
+# Video formatter under line buffer back-pressure
+test_formatter:
+	@echo "tests: video formatter under line buffer back-pressure"
+	tests/formatter/run rtl build/tests/formatter
+
 # Bench at the smallest and a middle accumulator width
 test_widths:
 	@echo "tests: bench at accumulator widths 384 and 512"
 	tests/widths/run rtl build/tests/widths
 
-tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable test_error_counts test_widths
+tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable test_error_counts test_formatter test_widths
 
 # Own measurements on bad layouts
 # These need the routed block, so they run with the sign-off and not in CI.
