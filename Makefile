@@ -522,6 +522,6 @@ test_scan_final: $(LAYOUT)/11_final.v
 # Macro clock pin toggles against accesses in the workload, on the routed netlist
 .PHONY: test_macro_clocks
 
-test_macro_clocks: $(LAYOUT)/11_final.v
+test_macro_clocks: $(LAYOUT)/11_final.v $(STANDIN)/design.json
 	@echo "tests: macro clock pin toggles against accesses in the workload"
-	SIMULATOR="$(SIMULATE)" tests/macro_clocks/run $(TESTS)/macro_clocks $(LAYOUT)/11_final.v
+	SIMULATOR="$(SIMULATE)" tests/macro_clocks/run $(TESTS)/macro_clocks $(LAYOUT)/11_final.v $(STANDIN)/design.json

@@ -28,25 +28,14 @@ def main():
         print(f"fault: no flop {FLOP} with a D pin")
         return 1
 
-    # Find the one cell that drives it
-    drivers = [match for match in INSTANCE.finditer(text)
-               if match.group(1) != "module" and pins(match.group(3)).get("Y") == data]
-    if len(drivers) != 1:
-        print(f"fault: {len(drivers)} cells drive {data}, one expected")
-        return 1
-    driver = drivers[0]
-    inputs = pins(driver.group(3))
-    if not driver.group(1).startswith("AO22") or inputs.get("A1") != inputs.get("B1"):
-        print(f"fault: {driver.group(2)} ({driver.group(1)}) is not an AO22 with A1 and B1 on one net")
-        return 1
-
-    # Tie the shared term high
-    # A1 and B1 carry the term that holds D low in reset, so both AND terms lose it.
-    body = re.sub(r"\.(A1|B1)\(([^()]*)\)", r".\1(1'b1)", driver.group(3))
-    text = text[:driver.start(3)] + body + text[driver.end(3):]
+    # Cut the D pin from its logic
+    # The reset term lies inside the synthesised logic of D, so the flop's D pin is moved to a net that
+    # nothing drives, and the flop can no longer be cleared by the reset.
+    flop = flops[0]
+    body = re.sub(r"\.D\(([^()]*)\)", ".D(xcheck_cut_read_enable)", flop.group(3))
+    text = text[:flop.start(3)] + body + text[flop.end(3):]
     open(args.out, "w").write(text)
-    print(f"fault: {driver.group(2)} ({driver.group(1)}) A1 and B1 tied high in place of {inputs['A1']}, "
-          f"which gated D of {FLOP}")
+    print(f"fault: D of {FLOP} moved from {data} to an undriven net")
     return 0
 
 
