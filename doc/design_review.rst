@@ -550,9 +550,12 @@ answered in the documents.
    * - V7
      - At ``ACC_WIDTH`` 384 with 144-bit beats, a line whose last word holds 128 bits and the next line's
        first beat need 400 bits.
-     - minor
-     - See the run record of release 3.0 for the stall found at the formatter's ports.
-     - formatter test (tests/formatter)
+     - none
+     - No fault at the ports: the next line's first beat waits for no rounding, and the two cycles of
+       ``vid_ready`` low after it let the rounded word leave. The formatter alone at 384, 512 and 768,
+       with back-to-back lines of 7, 8 and 24 beats of 12-bit 4:4:4 and of DSC and the line buffer never
+       full, had exactly two low cycles a line.
+     - that run by hand, not kept as a test; tests/formatter (no stall outside the plan's causes)
    * - V8
      - An apb reset during a copy clears the held values at the edge of the request, and a domain could
        take a mixed copy until the reset-values copy arrives. A ``WIDTH`` above 16,380 pixels in 4:4:4,

@@ -3,12 +3,10 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. The views and every figure below are those of release 2.1, run 13 of the run
-records (the layout of run 12, with the views' SPEF from the OpenROAD extractor), unless a row names
-another source. Release 2.1 is a metal-only ECO on release 2.0, which kept
-release 1.1's outline, pins and pin order, so it drops into release 1.1's place in the SoC unchanged.
-Inside, it gates each macro clock pin, reads the packet buffer only when its data may have changed, and
-carries spare cells.
+interface description. The views and every figure below are those of release 3.0, run 14 of the run
+records, unless a row names another source. Release 3.0 keeps release 1.1's outline, pins and pin order,
+so it drops into release 1.1's place in the SoC unchanged. Inside, it gates each macro clock pin, reads
+the packet buffer only when its data may have changed, and carries spare cells.
 
 Views
 -----
@@ -33,9 +31,9 @@ each of them against the routed layout.
      - the routed DEF and the pin order: size, every pin's layer, edge and position, obstructions of
        M1 to M7 over the core
    * - timing models
-     - ``frltx_slow.lib``, ``frltx_typical.lib``, ``frltx_fast.lib``
-     - port timing for each corner, each written in a session of its own from constraints without a
-       driving cell
+     - ``frltx_<corner>.lib`` (func), ``frltx_shift_<corner>.lib``, ``frltx_capture_<corner>.lib``
+     - port timing of each mode at each corner, each written in a session of its own from that mode's
+       constraints without a driving cell
      - flat timing of the routed netlist with the same SPEF and budgets, port by port
    * - netlist
      - ``frltx.v``
@@ -61,17 +59,12 @@ Parasitics
 ----------
 
 The SPEF comes from the OpenROAD extractor with the kit's rules file and cut resistances, run on the
-routed DEF (``make views``). Up to release 2.1's first views it came from the router's own extraction,
-which gives the same layout 8.7% more wire capacitance in total (per net a median of 15% more, from
-4% to 42% between the 5th and 95th percentiles) and 2% less resistance. On the read enable's path that
-was 14.3 ps of setup slack at SS. With the OpenROAD extractor's file, the OpenROAD timer gives the
-path the signed-off 107.2 ps, and the router's timer 107.3 ps when it times the inputs of a gate one
-by one (run 13, ``make correlate``). The router's timer times inputs of a gate that carry one signal as
-switching together unless told otherwise, and the OpenROAD timer does not: on the spare AO22 of the
-read enable, whose A1 and B1 share a net, that adds 9.9 to 10.7 ps on each falling arc and 4.0 ps on
-each rising arc, and 10.3 ps on the path. A top that times the block in a timer that models joint
-switching reads 97.0 ps on that path. The router's timer writes the timing models with its default,
-joint switching.
+routed DEF (``make views``), and it equals the parasitics of sign-off's timing. The router's own
+extraction gives the same layout 8.7% more wire capacitance in total (run 13). The router's timer,
+which writes the timing models, times the inputs of a gate that carry one signal as switching together,
+and the OpenROAD timer times them one by one, so a top timer that models joint switching can read a
+path inside the block a few ps slower than sign-off did (10.3 ps on release 2.1's read enable path,
+through a spare AO22 whose A1 and B1 shared a net).
 
 Placement and pins
 ------------------
@@ -97,9 +90,10 @@ levels, since their drops add. The block's own drop, with the supply fed over it
 (4.1 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
 remaining 1.92%.
 
-In the workload run the block takes 46.1 mW at the typical corner, 38.1 mW of it in the ten macros,
-of which the specification's assumption is 3 mW a macro. Release 2.0 took 51.1 mW and release 1.1
-82.3 mW.
+In the workload run the block takes 46.2 mW at the typical corner, 38.1 mW of it in the ten macros,
+of which the specification's assumption is 3 mW a macro. Release 2.1 took 46.1 mW, release 2.0 51.1 mW
+and release 1.1 82.3 mW. The power and the drop come from the stand-in sign-off run, whose bench is a
+copy of the locked bench with the design at its own width (README, What is open).
 
 Clocks
 ------
@@ -114,33 +108,33 @@ Clocks
      - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 160.7 to 190.2 ps
-     - 99.3 to 124.9 ps
-     - 163.4 / 103.7 ps
+     - 164.5 to 191.1 ps
+     - 101.0 to 123.5 ps
+     - 157.4 / 102.5 ps
    * - pix_clk
      - 1.6835 ns
-     - 178.3 to 217.6 ps
-     - 110.5 to 146.0 ps
-     - 184.3 / 116.6 ps
+     - 164.7 to 214.3 ps
+     - 96.6 to 134.9 ps
+     - 176.5 / 113.7 ps
    * - apb_clk
      - 5.000 ns
-     - 93.5 to 99.9 ps
-     - 59.7 to 63.3 ps
-     - 91.6 / 58.3 ps
+     - 100.4 to 102.7 ps
+     - 63.0 to 65.5 ps
+     - 91.6 / 59.8 ps
    * - scan_clk
      - 10.000 ns
      - test only
      - test only
-     - 215.9 / 129.1 ps in shift
+     - 221.2 / 136.0 ps in shift
 
 The insertion delays of frl_clk and pix_clk are the same in func and capture mode, because both reach the
 registers through the clock controller's PLL gate. They are measured by ``make measure`` with each
 corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
-145 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
-phase of at least 2,495.1 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
-an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 3.8 ps after the
-flops' mean in frl_clk and 6.1 ps before it in pix_clk. Skew is 22.9 ps (frl_clk) and 39.3 ps (pix_clk) at SS,
-and 21.3 and 35.6 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
+197 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
+phase of at least 2,494.3 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
+an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 1.4 ps after the
+flops' mean in frl_clk and 0.1 ps after it in pix_clk. Skew is 25.2 ps (frl_clk) and 49.6 ps (pix_clk) at SS,
+and 22.6 and 38.3 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
 the display pipe's tree to pix_clk's mean arrival.
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes
@@ -255,13 +249,11 @@ has none into the clock controllers. Apply these bounds of the table at the top.
 reaches the outputs that it clears through the combinational arcs of the table.
 
 Each mode's models are checked against flat timing of the routed block with that mode's constraints
-(``make test_views``). In run 13 the functional models agree with it at every port within the check's
-tolerance except at eight output sides, which read up to 0.44 ps less slack than flat timing
-(``vid_ready`` setup at FF, 0.14 ps beyond its tolerance), with apb_prdata[16] and apb_prdata[17] and
-``pkt_tready`` among them. The model is pessimistic there, so a top that times the block from its
-models is safe on those sides. Inside the block, the views' flat timing in the router's timer gives the
-packet buffer's read enable path 10.3 ps less setup slack at SS than sign-off (97.0 against 107.2 ps),
-all of it the joint switching above, which does not reach a port.
+(``make test_views``). In run 14 every side of every port agrees with it within the check's tolerance
+except nine output sides, which read up to 1.05 ps less slack than flat timing: ``vid_ready`` setup at
+SS in func and capture (0.14 ps beyond its tolerance), ``apb_pready`` setup at TT and FF in capture, and
+``scan_out[2]``, ``[3]``, ``[6]``, ``[7]`` and ``[11]`` setup at FF in shift. The models are pessimistic
+there, so a top that times the block from its models is safe on those sides.
 
 Reset behaviour
 ---------------
@@ -282,8 +274,9 @@ Test
 only while both clocks are parked low, at the entry to and the exit from test, because a change while
 either clock runs can cut a pulse of the register clock.
 
-The block has 16 scan chains of 241 or 242 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The chains
-invert where the scan flops do, and two lockup latches join chain 8 across the clock trees. The order of
+The block has 16 scan chains of 246 or 247 flops each, from ``scan_in[i]`` to ``scan_out[i]``. The chains
+invert where the scan flops do, and lockup latches join chain 8 (pix_clk to frl_clk) and chain 15 (frl_clk
+to apb_clk) across the clock trees. The order of
 the flops follows the placement, and the routed netlist is the reference for pattern generation.
 
 .. list-table::
@@ -315,16 +308,16 @@ domain's PLL clock. ``scan_en`` passes a two-stage synchroniser on the PLL clock
 the pulses are the 10th and 11th rising edges after the first edge that samples ``scan_en`` low, or one
 edge later when the fall arrives close to an edge. Raise ``scan_en`` again no earlier than 16 cycles of
 that PLL clock after it fell. The pulse count and width are checked by the pulse test at zero delay and on
-the routed netlist with extracted delays at SS and FF (widths 0.508 and 0.851 ns at SS, 0.503 and
-0.847 ns at FF, for frl_clk and pix_clk). The edge positions follow from the controller's RTL and are not
+the routed netlist with extracted delays at SS and FF (widths 0.508 and 0.855 ns at SS, 0.505 and
+0.848 ns at FF, for frl_clk and pix_clk). The edge positions follow from the controller's RTL and are not
 measured by a test. The test inputs are static within a pattern.
 
 Estimates
 ---------
 
 The register files have a typical timing view only, which the constraints derate by 10% either way at
-every corner. The read and write paths of the register files (setup +220.8 ps on the read path into the
-unpacker at SS, hold +25.3 ps into line buffer macro 7 at FF, from ``make paths``), the macros' share of
+every corner. The read and write paths of the register files (setup +246.0 ps on the read path into the
+unpacker at SS, hold +27.7 ps into packet buffer macro 1 at FF, from ``make paths``), the macros' share of
 power (38.1 mW) and the IR drop that follows from it are therefore estimates.
 
 Shared definitions

@@ -626,8 +626,9 @@ two macros, 2.5 mW of it on ``rclk``: 5.0 mW of the 11.8 mW left on the macro pi
 high on every cycle in which a committed word waited at the next read position, so between data islands
 both macros read the same two rows again on every cycle. The RTL freeze is lifted for this change alone,
 on the grounds of that report. Release 2.1 reads only when the rows that the mapper will use, or their
-contents, may have changed since the last read, and builds the change as a metal-only ECO on release
-2.0's layout with its spare cells.
+contents, may have changed since the last read, and built the change as a metal-only ECO on release
+2.0's layout from a spare AO22 and a spare inverter (run 12). From release 3.0 the change stands in the
+RTL and is laid out with the rest.
 
 Notation, per frl_clk cycle *n*: ``P(n)`` is ``pointer``, ``Q(n)`` is ``pointer_next`` = ``P(n)`` plus
 ``rd_count`` when ``rd_valid``, ``C(n)`` is ``committed_packets``, ``R(n)`` is the ``pkt_ready``
@@ -686,48 +687,12 @@ responses come from release 2.1's netlist.
 
 Reset and test. ``E`` is cleared by the synchronised frl reset, as before, so it is known from the first
 edge of the reset; ``rd_valid`` and ``pkt_ready`` are reset registers as well, and the enable stays a
-single register of frl_clk, so it reaches its two gates within a cycle. The register keeps its scan
-flop and its place in its chain, and the two spare cells become part of its next-state logic, so scan
-capture tests them like other logic. In shift the enable follows the chain, as before.
+single register of frl_clk, so it reaches its two gates within a cycle. The register is a scan flop,
+and scan capture tests its next-state logic like other logic. In shift the enable follows the chain, as
+before.
 
-The ECO. The next-state logic changes from ``avail and not reset``, which one AOI21 drives into the
-flop's D pin, to that signal AND (``rd_valid`` OR NOT ``pkt_ready``). The netlist holds ``pkt_ready``
-and ``rd_valid`` only as the inverted outputs of their scan flops (``QN``), so the change is one AO22,
-Y = (A1 and A2) or (B1 and B2), with A1 and B1 on the AOI21's output, A2 on ``rd_valid`` from an
-inverter of ``pkt_req_valid``'s QN, and B2 on ``pkt_ready``'s QN, and Y on the flop's D. Both cells come
-from the spare group nearest the flop (the AO22 joins two nets at the flop and its output drives it;
-the inverter joins the AO22 and ``pkt_req_valid``'s QN net, which already runs to the pointer logic
-beside the flop); the script finds the group by query, takes the cells off their tie nets and checks
-that they are free. In release 2.0's layout that is group ``spare_pix_clk_1``, 12 um from the flop, and
-its AO22 is the group's only one. No cell is added, removed, moved or resized, and the fill stays. Repair gave
-some spare inputs a tie cell of their own, so the nets whose pins change, which are the only ones
-routed again, are ten:
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - change
-   * - the AOI21's output (``avail and not reset``)
-     - leaves the flop's D pin, drives A1 and B1 of the spare AO22
-   * - new, the spare AO22's output
-     - drives the flop's D pin
-   * - ``pkt_req_valid``'s QN
-     - also drives the spare inverter's input
-   * - new, the spare inverter's output (``rd_valid``)
-     - drives the AO22's A2
-   * - ``pkt_ready``'s QN
-     - also drives the AO22's B2, from 75 um east
-   * - the tie nets of the spares' five inputs
-     - each loses a spare input; the four of the AO22 are its own tie cells' nets and keep no load, the
-       inverter's is the group's tie net
-
-In the RTL the change is the one line of ``read_enable``'s next state. rtl/ keeps release 2.0's RTL, so
-that the flow from synthesis rebuilds release 2.0's layout, and the line is the patch
-eco/read_enable.patch, which make applies to a copy of rtl/ in build/eco/rtl. Sign-off's equivalence
-checks prove the ECO layout against the synthesised copy, and its bench, coverage and mutants, the
-read enable test and the four-state checks of the change run on the copy. In release 2.0's workload that enable reads 105 times in
-18,735 cycles (an RTL run of the bench's workload test), against 17,669.
+In release 2.0's workload that enable reads 105 times in 18,735 cycles (an RTL run of the bench's
+workload test), against 17,669.
 
 The formatter already gates three of its own register banks, its accumulator among them. No other
 bank is gated: the largest other bank with an enable, the line buffer's word register (256 flops),
@@ -847,3 +812,5 @@ and decap cells (24,804 standard cells, 3,516 taps and 10 macros) from 18,020 sy
 corrected estimate is about 28,000 placed instances. These counts are from run 6 of the run records.
 Release 2.0 has 24,365 standard cells, 90 spare cells with 126 ties, 3,516 taps and 10 macros from
 17,973 synthesised cells (run 11). Release 2.1 keeps them all and uses 2 of the spare cells (run 12).
+Release 3.0 has 24,631 standard cells, 100 spare cells with 140 ties in 10 groups, 3,516 taps and 10
+macros from 18,014 synthesised cells (run 14).

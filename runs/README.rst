@@ -3,13 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 13. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 14. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 2.1 (run
-12). It shows the register files, the pins by interface and the registers coloured by clock, with each
-macro clock gate and each spare group framed and the spares in use framed in green, without the supply
-mesh and the signal wires.
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 3.0 (run
+14). It shows the register files, the pins by interface and the registers coloured by clock, with each
+macro clock gate and each spare group framed, without the supply mesh and the signal wires.
 signoff.csv is written by the sign-off command's ``--record``.
 
 The RTL was frozen at commit a1e158f, after the first full pass. A later change to the RTL needs a reason
@@ -20,7 +19,8 @@ from synthesis in release 1.1's outline and pins. Release 2.1 (run 12) lifts it 
 read enable alone, on the grounds of release 2.0's power report, and builds that change as ECO 2 on
 release 2.0's layout from two spare cells. Run 13 rebuilds it in the ECO form, with rtl/ back at
 release 2.0's RTL and the change as a patch in eco/, and takes the views' SPEF from the OpenROAD
-extractor.
+extractor. Release 3.0 (run 14) lifts the freeze for the mends of five faults that failed tests, and
+is laid out anew from synthesis in release 1.1's outline and pins with the read enable in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,13 @@ extractor.
      - 0
      - 24,365 cells, 52.5%, 46.1 mW, 10 nets rerouted
      - `Release 2.1 in the ECO form <13-eco-form.rst>`_
+   * - 14
+     - e77e3ab, fresh clone, release 3.0
+     - release 1.1's layout from its commit, release 3.0 from synthesis to GDS, sign-off (OPEN: the locked bench's parameter override), stand-in run, own scripts
+     - +105.9 / +134.4 / +1,235
+     - 0
+     - +20.5 (FF, every mode)
+     - 0
+     - 0
+     - 24,631 cells, 53.0%, 46.2 mW (stand-in)
+     - `Release 3.0 <14-release-3.0.rst>`_

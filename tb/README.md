@@ -42,11 +42,11 @@ The latency test builds the same way with `tests/latency/frltx_latency_tb.sv` in
 | formats | 4:4:4, 4:2:2, 4:2:0 at 8, 10 and 12 bits, DSC with odd byte counts, one-beat lines, WIDTH low bits, back-to-back packets, lines and islands both waiting |
 | lanes3 | three lanes in four modes with pacing, an 8K line, refused LINK, VIDEO, WIDTH and PACE writes while enabled |
 | long_lines | 6,450-, 4,773- (4:2:0 and DSC) and three 8,640-character lines, 1,080-word lines cut after more than 1,024 words by vid_eol and by vid_sol |
-| buffers | line and packet buffers full under pacing, paced rate, deep burst, starved mapper, full rate, pacing at 7 characters in 3 cycles, the beats taken while the link is disabled |
+| buffers | line and packet buffers full under pacing, paced rate, deep burst, starved mapper, full rate, pacing at 7 characters in 3 cycles, the beats taken while the link is disabled, a burst of three lines in every format and depth with at most 9 cycles of vid_ready low |
 | packets | early tlast, three-beat packet, 300 beats without tlast, 20 packets after, a pix reset after each beat of a packet, lines one beat short and long, vid_sol inside a line, beats outside lines, ERRORS, lines cut early by vid_eol and by vid_sol |
-| resets | each reset alone in traffic in four and three lanes, first accesses after each reset, lane-count write while running, frl reset with frl_clk stopped, reset pulses shorter than a clock period |
+| resets | each reset alone in traffic in four and three lanes, first accesses after each reset, lane-count write while running, frl reset with frl_clk stopped, reset pulses shorter than a clock period, configuration writes while the frl or pix domain is held in reset |
 | reset_phases | each reset at ten phases of its clock in traffic |
-| registers | reset values, masks, PSLVERR cases, ignored address bits, enable cleared and set at once, disable in mid-line and a new mode, a format write inside a run of consecutive writes |
+| registers | reset values, masks, PSLVERR cases, ignored address bits, enable cleared and set at once, CTRL writes on consecutive transfers with and without a new lane count and mode between them, disable in mid-line and a new mode, a format write inside a run of consecutive writes, lines with WIDTH 0 and the line after them |
 | workload | 8K 4:2:0 12-bit video with packets, then DSC; prints `FIGURE link_chars_per_kcycle` and `FIGURE cycles` |
 | testmode | slow capture on scan_clk, an at-speed frl capture of exactly two cycles, frl and apb resets in test mode |
 | random | random modes, gaps, malformed packets and disturbances |
@@ -61,14 +61,24 @@ The testmode run toggles scan_clk with a 10 ns period. Every run decodes `phy_da
 grammar, every line and packet against the model, the turn rule, blanking while work waits, the video count of
 each unit, pacing, buffer fill, reset behaviour of the ports and the registers it reads.
 
+## Bench parameter
+
+The bench top has an `ACC_WIDTH` parameter, 768 by default, which it passes to the design, so the same
+runs also build at 384 and 512 (tests/widths). Sign-off refuses a parameter override on the bench and cannot
+build it against a netlist, so its mutation check, gate-level runs and workload activity run only in make's
+stand-in run, on a copy of `frltx_tb.sv` that instantiates the design at its own width (tb/pending).
+
 ## Mutants that survive
 
-The mutation check of sign-off catches 29 of 30 mutants over all modules and 18 of 20 in control logic
-(run of the bench as committed with the test-mode run). Three mutants survive, and each changes nothing
-that the ports can show, by the reasoning below. No test was found for them, and they stay listed here.
+The mutation check of the stand-in run catches 29 of 30 mutants over all modules and 17 of 20 in control
+logic. Four mutants survive. The two of pkt_ingress change nothing that the ports can show, by the
+reasoning below, and no test was found for them. The two of the register file hold the error counts'
+agreement check at 1, so ERRORS would take every synchronised sample. In simulation a synchroniser never
+mixes old and new bits, so no port shows it, and tests/error_counts, whose synchroniser model resolves late
+bits at random, fails on exactly that change.
 
 | mutant | change | why no port shows it |
 | --- | --- | --- |
 | pkt_ingress wr_data[42] stuck at 1 when no beat is accepted | the packet buffer's write data while its write enable is low | an accepted beat always loads the data again before the write |
 | pkt_ingress `!discard_q` stuck at 1 in wr_valid | discarded beats are written at the tentative pointer | the next good packet's first beat overwrites that slot before any read, and no write happens into a full buffer |
-| line_buffer `frl_init_q == INIT_REQUEST` stuck at 0 in frl_hold | the frl side publishes zero pointers during its flush request instead of holding them | they reach the pix side one frl cycle after the request, and the pix side is already flushing when it uses them |
+| apb_regs agreement of two samples stuck at 1 (two draws) | ERRORS takes every synchronised sample of the counts | an ideal synchroniser never gives a mixed sample; tests/error_counts catches it |
