@@ -23,7 +23,7 @@ LAYOUT_SIGNOFF := $(SIGNOFF)
 
 .PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
 	cts repair route fill final gds views measure paths probe_writer signoff \
-	equivalence early check_floorplan flow_ci ci signoff_design signoff_standin clean FORCE
+	equivalence early check_floorplan flow_ci ci signoff_design signoff_standin signoff_standin_mutants clean FORCE
 
 all: cts_trial
 
@@ -396,22 +396,34 @@ $(STANDIN)/design.json: design.json tb/frltx_tb.sv
 	@grep -q '"$(STANDIN)/tb/frltx_tb.sv"' $@ || { echo "standin: design.json names no tb/frltx_tb.sv"; rm -f $@; exit 1; }
 	@echo "standin: bench copy without the parameter override in $(STANDIN)"
 
-# The pending rows of these checks have nothing failing under them in this run, which sign-off reports
-# as a failure of each. Any other failed or errored item, or a log without a verdict, fails the target.
-signoff_standin: $(STANDIN)/design.json $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds
+# Run sign-off on the bench copy
+# Arguments: checks, name of the run. The pending rows of these checks have nothing failing under them
+# in this run, which sign-off reports as a failure of each. Any other failed or errored item, or a log
+# without a verdict, fails the target.
+define standin
 	@mkdir -p build/signoff
-	@signoff run $(SIGNOFF) -D design_file=$(STANDIN)/design.json --only bench,size,placement,gatesim,mutants,power,ir,goals \
-	--out build/signoff/standin > build/signoff/standin.log 2>&1 || true
-	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^        (fail|error) |^figures|^SIGNOFF" build/signoff/standin.log | cut -c1-200
-	@grep -q "^SIGNOFF " build/signoff/standin.log || { echo "standin: no verdict, see build/signoff/standin.log"; exit 1; }
-	@others=$$(grep -E "^        (fail|error) " build/signoff/standin.log | grep -v -E "^        fail pending/[^:]+: nothing fails under the pending row frltx:(gatesim|mutants|power|ir|goals:power_mw): remove the row$$" || true); \
-	if [ -n "$$others" ]; then echo "standin: FAIL"; exit 1; fi
-	@echo "standin: PASS, every item passed but the pending rows that the bench copy empties"
+	@signoff run $(SIGNOFF) -D design_file=$(STANDIN)/design.json --only $(1) --out build/signoff/$(2) \
+	> build/signoff/$(2).log 2>&1 || true
+	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^        (fail|error) |^figures|^SIGNOFF" build/signoff/$(2).log | cut -c1-200
+	@grep -q "^SIGNOFF " build/signoff/$(2).log || { echo "$(2): no verdict, see build/signoff/$(2).log"; exit 1; }
+	@others=$$(grep -E "^        (fail|error) " build/signoff/$(2).log | grep -v -E "^        fail pending/[^:]+: nothing fails under the pending row frltx:(gatesim|mutants|power|ir|goals:power_mw): remove the row$$" || true); \
+	if [ -n "$$others" ]; then echo "$(2): FAIL"; exit 1; fi
+	@echo "$(2): PASS, every item passed but the pending rows that the bench copy empties"
+endef
+
+STANDIN_CHECKS := bench,size,placement,gatesim,mutants,power,ir,goals
+
+signoff_standin: $(STANDIN)/design.json $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds
+	$(call standin,$(STANDIN_CHECKS),standin)
+
+# Mutants on the bench copy, for CI
+signoff_standin_mutants: $(STANDIN)/design.json
+	$(call standin,mutants,standin_mutants)
 
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design flow_ci equivalence early check_floorplan tests
+ci: signoff_design signoff_standin_mutants flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)

@@ -138,7 +138,8 @@ need the routed layout (`make test_measure`, `make test_scan_final`, `make test_
 port-model writer's derate run.
 
 The test command is `make ci`. It runs sign-off's lock, design, bench, coverage and mutation checks,
-the flow from synthesis through detailed placement, equivalence of the placed netlist with the RTL,
+the mutation check again on the stand-in bench copy (`make signoff_standin_mutants`), since the locked
+bench cannot be mutated, the flow from synthesis through detailed placement, equivalence of the placed netlist with the RTL,
 early sign-off of the placed design in all three modes, the floorplan check and the project's own tests
 (among them the error counts' crossing with synchronisers that resolve at random, the formatter under
 line buffer back-pressure and the bench at `ACC_WIDTH` 384 and 512). `.ci/run` installs what it needs
