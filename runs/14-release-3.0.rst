@@ -117,6 +117,9 @@ port-model sides of ``views_port_models``. Every other view check passed, among 
 slacks of all three modes at SS and FF (largest difference 3.06 ps, setup capture FF), the five new
 spoiled models of the shift and capture modes, and the netlist's equivalence.
 
+CI (``.ci/run`` on a clean clone of f1a881e with an empty HOME) passed its seven steps in 454 s, the
+mutation check on the bench copy among them (``make signoff_standin_mutants``, 79 s).
+
 Release 2.1 against release 3.0
 -------------------------------
 
