@@ -264,7 +264,9 @@ through a two-stage synchroniser of its own domain, so the top may release it at
 domain's reset is asserted, with or without a clock. The block's registers take a reset on an edge of
 their own clock, and the other domains learn of it from those registers, so run a domain's clock for at
 least two of its cycles after you assert its reset. After a pix_clk reset, ``vid_ready`` and
-``pkt_tready`` stay low until the configuration copy has arrived from the APB domain. While ``test_mode``
+``pkt_tready`` stay low until the configuration copy has arrived from the APB domain, and ``ERRORS``
+reads zero from a few apb_clk cycles after ``pix_rst_n`` is asserted until a few after it is released,
+whether or not pix_clk runs. While ``test_mode``
 is high, the reset pins reach the registers directly, so that the tester controls them.
 
 Test

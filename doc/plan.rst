@@ -382,8 +382,9 @@ Resets and flushes
 ------------------
 
 Each domain has a ``reset_sync`` with asynchronous assertion and synchronous release, bypassed when
-``test_mode`` is high. Its registers use the synchronised reset synchronously, because ASAP7 scan flops
-have no reset pin. ``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` are gated
+``test_mode`` is high, and ``pix_rst_n`` has a second one on apb_clk (``u_rst_pix_apb``) that tells the
+register file when the error counts are cleared. The registers use the synchronised reset synchronously,
+because ASAP7 scan flops have no reset pin. ``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` are gated
 by their domain's synchronised reset after the output register, so they are low from the moment the reset
 is asserted, even with the clock stopped.
 
@@ -475,11 +476,15 @@ Clocks
 frl_clk, pix_clk and apb_clk are asynchronous to each other. Every crossing between them goes through a
 ``cdc_sync``: single control bits directly, pointers and counters as Gray code, and configuration words as
 data held stable under a synchronised request. The error counts cross from registers that step one count
-a pix_clk cycle towards each count, so their Gray code changes one bit at a time. A pix reset clears these
-registers at once, several bits together, so the apb side takes each count only when two successive
-synchronised samples agree. A sample that mixes old and new bits lasts one apb_clk cycle, because the counts
-then hold for many cycles, and it is dropped. The apb side's synchronisers and these sample registers have
-no reset. In the constraints each crossing keeps a
+a pix_clk cycle towards each count, so their Gray code changes one bit at a time and every synchronised
+sample is a count that the registers held. A pix reset clears these registers on one pix_clk edge, several
+bits together, and the sample that captures that edge may mix old and new bits. The pix reset pin
+therefore has a second reset synchroniser, on apb_clk, which falls with the pin and rises on the second
+apb_clk edge after the pin rises. Its output is synchronised again and judged one capture later than
+each count sample, so the sample across the clear always meets a low flag and is replaced by zero. The
+counts read as zero from a few apb_clk cycles after the pin falls until a few after it rises, and a
+stream of errors is read within a few counts of the count. The apb side's synchronisers and these sample
+registers have no reset. In the constraints each crossing keeps a
 ``set_max_delay -ignore_clock_latency`` bound of one period of the faster clock and a hold false path,
 written between the two clocks, so that paths under one clock are never excepted.
 

@@ -25,6 +25,7 @@ module apb_regs
   input  logic        frl_flush_busy,
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        pix_rst_apb_n,
   output logic        pix_cfg_valid,
   output logic [1:0]  pix_format,
   output logic [1:0]  pix_depth,
@@ -104,6 +105,7 @@ module apb_regs
   logic [7:0]  short_gray_q;
   logic [7:0]  long_gray_q;
   logic [23:0] errors_gray_sync;
+  logic        errors_open;
   logic [23:0] errors_gray_last_q;
   logic [23:0] errors_gray_held_q;
   logic [23:0] errors_value;
@@ -392,16 +394,28 @@ module apb_regs
     .q   (errors_gray_sync)
   );
 
-  // Take each count only when two successive samples agree
-  // A pix reset clears the counts in one cycle, several bits at once, and a sample across that edge
-  // may mix old and new bits. The mix lasts one sample, because the counts then hold for many cycles.
+  // pix reset flag into apb
+  // pix_rst_apb_n is the pix reset pin's own synchroniser on apb_clk: it falls with the pin and rises on
+  // the second apb_clk edge after the pin rises.
+  cdc_sync #(.WIDTH(1), .STAGES(2)) u_errors_open_sync (
+    .clk (apb_clk),
+    .d   (pix_rst_apb_n),
+    .q   (errors_open)
+  );
+
+  // Take each sample one cycle late, and only while the pix reset flag's sample one edge later is high
+  // The crossing registers change one bit a pix_clk cycle, so a capture is a count that they held, but
+  // for the capture on the edge where a pix reset clears them, several bits at once, which may mix old
+  // and cleared bits. That clear comes on the first pix_clk edge after the reset pin falls, and the pin
+  // is still low on that edge (it is held low for two pix_clk cycles, integration notes, Reset
+  // behaviour). So the flag has fallen by the mixed capture's edge, and since it rises only on the
+  // second apb_clk edge after the pin rises, it is still low when the next edge captures it: that
+  // capture replaces the mixed one by zero. Each count reads as zero from a few apb_clk cycles after the
+  // pin falls until a few after it rises.
   // These registers have no reset, so that an apb reset alone leaves the counts readable.
   always_ff @(posedge apb_clk) begin
     errors_gray_last_q <= errors_gray_sync;
-    for (int field = 0; field < 3; field++) begin
-      if (errors_gray_sync[8*field +: 8] == errors_gray_last_q[8*field +: 8])
-        errors_gray_held_q[8*field +: 8] <= errors_gray_sync[8*field +: 8];
-    end
+    errors_gray_held_q <= errors_open ? errors_gray_last_q : '0;
   end
 
   // Decode each Gray count

@@ -45,6 +45,7 @@ module frltx #(
   logic         frl_reset_n;
   logic         pix_reset_n;
   logic         apb_reset_n;
+  logic         pix_reset_apb_n;
 
   // configuration copies and status
   logic         frl_cfg_valid;
@@ -169,6 +170,14 @@ module frltx #(
     .rst_n_out (pix_reset_n)
   );
 
+  // The pix reset pin on apb_clk, which tells the register file when a pix reset clears the error counts
+  reset_sync u_rst_pix_apb (
+    .clk       (apb_tree),
+    .rst_n_in  (pix_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (pix_reset_apb_n)
+  );
+
   reset_sync u_rst_apb (
     .clk       (apb_tree),
     .rst_n_in  (apb_rst_n),
@@ -201,6 +210,7 @@ module frltx #(
     .frl_flush_busy      (flush_busy),
     .pix_clk             (pix_tree),
     .pix_rst_n           (pix_reset_n),
+    .pix_rst_apb_n       (pix_reset_apb_n),
     .pix_cfg_valid       (pix_cfg_valid),
     .pix_format          (pix_format),
     .pix_depth           (pix_depth),
