@@ -1,13 +1,7 @@
 # Sign-off configuration of frltx
 
 include = "signoff/frltx.limits.toml"
-design = "$design_file"
-
-# Design file
-# make signoff_standin points this at a copy whose bench instantiates the design at its own width, for
-# the checks that simulate netlists (tb/pending).
-[vars]
-design_file = "design.json"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/frltx.v"
@@ -108,7 +102,7 @@ reason = "scan_out is read only while shifting, when every chain runs on scan_cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_line_buffer.wr_gray_q", "u_line_buffer.rd_gray_q", "u_line_buffer.desc_wr_gray_q", "u_line_buffer.desc_free_gray_q", "u_packet_buffer.committed_gray", "u_packet_buffer.released_gray", "u_regs.drops_gray_q", "u_regs.short_gray_q", "u_regs.long_gray_q"]
-reason = "pointers and counts in Gray code, one bit changing at a time, each bit into its own two-stage synchroniser. The error counts step one count a cycle and are cleared only while the apb side ignores them"
+reason = "pointers and counts in Gray code, one bit changing at a time, each bit into its own two-stage synchroniser. The error counts step one count a pix_clk cycle, and the apb side replaces by zero the sample taken across a pix reset's clear, since its synchroniser of the pix reset pin is low by the next capture"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,7 +124,7 @@ reason = "descriptor FIFO words, read only behind the synchronised Gray write po
 scheme = "reset"
 from = ["frl_rst_n", "pix_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only its domain's reset synchroniser, asserted at once and released in step with the clock"
+reason = "each reset pin reaches only reset synchronisers, asserted at once and released in step with the clock: its own domain's, and for pix_rst_n also the one on apb_clk that marks when the error counts are cleared"
 
 [[crossing]]
 scheme = "other"
