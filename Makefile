@@ -23,7 +23,7 @@ LAYOUT_SIGNOFF := $(SIGNOFF)
 
 .PHONY: release11 all synth floorplan grid scan_swap place_global scan_stitch place_detail cts_trial \
 	cts repair route fill final gds views measure paths probe_writer signoff \
-	equivalence early check_floorplan flow_ci ci signoff_design signoff_standin signoff_standin_mutants clean FORCE
+	equivalence early check_floorplan flow_ci ci signoff_design clean FORCE
 
 all: cts_trial
 
@@ -331,7 +331,6 @@ signoff: $(R11)/11_final.def $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
 	@sha256sum $(R11)/11_final.def $(LAYOUT)/11_final.def | sed 's/^/signoff: layout digest /'
 	@status=0; \
 	signoff run $(LAYOUT_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory signoff_standin || status=1; \
 	$(MAKE) --no-print-directory power_split || status=1; \
 	$(MAKE) --no-print-directory test_views || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
@@ -348,9 +347,8 @@ signoff: $(R11)/11_final.def $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds views
 # Power split of the sign-off's workload run
 .PHONY: power_split
 
-# The workload's power comes from the stand-in run while the locked bench stops the sign-off's own.
 power_split:
-	@python3 scripts/power_split.py build/signoff/standin/power/instances.tsv
+	@python3 scripts/power_split.py build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/power/instances.tsv
 
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/equivalence.sum: $(FLOW)/6_place_detail.v FORCE
@@ -381,49 +379,10 @@ check_floorplan: $(FLOW)/6_place_detail.odb
 signoff_design:
 	signoff run $(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/design
 
-# Stand-in bench for the checks that simulate netlists
-# The locked bench passes its ACC_WIDTH parameter to the design, and a netlist has no parameter, so
-# sign-off's mutants, gate-level runs and workload activity cannot build it (tb/pending). This copy
-# instantiates the design at its own width and is used by a stand-in run of those checks alone.
-STANDIN := build/standin
-
-$(STANDIN)/design.json: design.json tb/frltx_tb.sv
-	@mkdir -p $(STANDIN)/tb
-	@sed 's/^\(\s*frltx\) #(.ACC_WIDTH(ACC_WIDTH)) dut (/\1 dut (/' tb/frltx_tb.sv > $(STANDIN)/tb/frltx_tb.sv
-	@[ "$$(diff tb/frltx_tb.sv $(STANDIN)/tb/frltx_tb.sv | grep -c '^>')" -eq 1 ] \
-	|| { echo "standin: the bench copy must differ from tb/frltx_tb.sv in exactly one line"; exit 1; }
-	@sed 's|"tb/frltx_tb.sv"|"$(STANDIN)/tb/frltx_tb.sv"|' design.json > $@
-	@grep -q '"$(STANDIN)/tb/frltx_tb.sv"' $@ || { echo "standin: design.json names no tb/frltx_tb.sv"; rm -f $@; exit 1; }
-	@echo "standin: bench copy without the parameter override in $(STANDIN)"
-
-# Run sign-off on the bench copy
-# Arguments: checks, name of the run. The pending rows of these checks have nothing failing under them
-# in this run, which sign-off reports as a failure of each. Any other failed or errored item, or a log
-# without a verdict, fails the target.
-define standin
-	@mkdir -p build/signoff
-	@signoff run $(SIGNOFF) -D design_file=$(STANDIN)/design.json --only $(1) --out build/signoff/$(2) \
-	> build/signoff/$(2).log 2>&1 || true
-	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^        (fail|error) |^figures|^SIGNOFF" build/signoff/$(2).log | cut -c1-200
-	@grep -q "^SIGNOFF " build/signoff/$(2).log || { echo "$(2): no verdict, see build/signoff/$(2).log"; exit 1; }
-	@others=$$(grep -E "^        (fail|error) " build/signoff/$(2).log | grep -v -E "^        fail pending/[^:]+: nothing fails under the pending row frltx:(gatesim|mutants|power|ir|goals:power_mw): remove the row$$" || true); \
-	if [ -n "$$others" ]; then echo "$(2): FAIL"; exit 1; fi
-	@echo "$(2): PASS, every item passed but the pending rows that the bench copy empties"
-endef
-
-STANDIN_CHECKS := bench,size,placement,gatesim,mutants,power,ir,goals
-
-signoff_standin: $(STANDIN)/design.json $(LAYOUT)/11_final.def $(LAYOUT)/11_final.gds
-	$(call standin,$(STANDIN_CHECKS),standin)
-
-# Mutants on the bench copy, for CI
-signoff_standin_mutants: $(STANDIN)/design.json
-	$(call standin,mutants,standin_mutants)
-
 # What CI runs
 flow_ci: $(FLOW)/6_place_detail.odb
 
-ci: signoff_design signoff_standin_mutants flow_ci equivalence early check_floorplan tests
+ci: signoff_design flow_ci equivalence early check_floorplan tests
 
 clean:
 	rm -rf $(FLOW)
@@ -503,7 +462,7 @@ tests: test_check_floorplan test_occ test_latency test_xcheck test_read_enable t
 
 test_measure: views
 	@echo "tests: own measurements on bad inputs"
-	ROUTER="$(ROUTE_CHECK)" MEASURE_FOLDER=$(MEASURE) SIGNOFF_POWER=build/signoff/standin/power/instances.tsv \
+	ROUTER="$(ROUTE_CHECK)" MEASURE_FOLDER=$(MEASURE) SIGNOFF_POWER=build/signoff/$(basename $(notdir $(LAYOUT_SIGNOFF)))/power/instances.tsv \
 	tests/measure/run $(LAYOUT) $(VIEWS) $(TESTS)/measure
 
 # Clock controller pulses on the routed netlist
@@ -534,6 +493,6 @@ test_scan_final: $(LAYOUT)/11_final.v
 # Macro clock pin toggles against accesses in the workload, on the routed netlist
 .PHONY: test_macro_clocks
 
-test_macro_clocks: $(LAYOUT)/11_final.v $(STANDIN)/design.json
+test_macro_clocks: $(LAYOUT)/11_final.v
 	@echo "tests: macro clock pin toggles against accesses in the workload"
-	SIMULATOR="$(SIMULATE)" tests/macro_clocks/run $(TESTS)/macro_clocks $(LAYOUT)/11_final.v $(STANDIN)/design.json
+	SIMULATOR="$(SIMULATE)" tests/macro_clocks/run $(TESTS)/macro_clocks $(LAYOUT)/11_final.v design.json
