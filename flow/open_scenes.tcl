@@ -80,3 +80,15 @@ proc report_scenes {stage} {
     report_tns -max
     report_tns -min
 }
+
+# Repair slew, load and fanout, behind test_mode too
+# test_mode is held in every mode, so no scene gives its nets a slew, and sign-off found a weak
+# inverter behind it over the slew limit on a long net. The shift mode, which holds it at 1, frees it
+# for the repair and holds it again.
+proc repair_design_all {} {
+    set_mode shift
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 1 [get_ports test_mode]
+    set_mode func
+}

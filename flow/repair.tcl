@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_scenes "repair, before"
 
 # Repair slew, load and fanout
-repair_design
+repair_design_all
 
 # Delay each reset pin into its synchroniser
 # In shift mode the reset pins are data of scan_clk with no input delay, and the release reached the
