@@ -4,53 +4,50 @@
 module error_counts_tb;
   import frltx_model_pkg::*;
 
-  // Windows, in apb_clk intervals between falling edges
-  // A read in interval k returns the held register as the rising edge in interval k-1 left it. There it
-  // took the second synchroniser stage, the first stage's capture at the edge in interval k-3, if that
-  // agreed with errors_gray_last_q, the capture at the edge in interval k-4, and otherwise kept the value
-  // of an older agreeing pair. A read therefore shows the capture of interval k-j, for j from 3 up to the
-  // first interval whose capture must agree with the one before. The bench marks such an interval steady
-  // where its model of the crossing registers did not move from 1 ns (the capture window) before the
-  // earlier edge to the later edge. A capture is a count the crossing registers held in its own interval,
-  // never above the reference, so a read may not exceed the most the reference held from that steady
-  // interval to interval k. The window keeps the read's own interval and the two before it, which no read
-  // can show, so that a faster crossing also passes.
-  // While the count is still, the window is the four intervals k-3 to k. A pix reset that clears the
-  // count from 1 ns before the edge in interval k-4 up to the edge in interval k-3 can leave the old count
-  // in ERRORS, and the window then reaches interval k-4, where the old count stands. A count that moves at
-  // every rising edge keeps its captures from agreeing, and ERRORS keeps an older value until the count
-  // stops, so the window reaches back that far, up to the history kept. The longest window is reported.
-  parameter int READ_DELAY = 3;
-
-  // A read six intervals after the last change of the reference or the last pix reset must equal it.
-  // The crossing registers catch up within two pix_clk cycles (3.4 ns) of a change late in interval k-6,
-  // before the capture window of the edge in interval k-4 opens, 6.5 ns after that interval ends. A change
-  // late in interval k-5 can still step them inside that window, and the read then shows an older count.
-  // The bench reports how far the crossing registers fell behind.
-  parameter int SETTLE = 6;
-
-  // A read below the previous one needs a pix reset that cleared the crossing registers after the
-  // earliest capture the previous read could show, less the capture window, and before the read. It may
-  // then show no more than the count held after that clear. A capture that mixes old and cleared bits
-  // decodes to some other count, which fails this rule or the window above unless the reference held it.
-
-  // intervals kept for the windows
-  parameter int HISTORY = 64;
-
-  // intervals counted as near a pix reset in the messages
-  localparam int NEAR_RESET = 15;
-
   // clock periods and the synchroniser model's capture window, in ns
   localparam realtime PIX_HALF = 0.84175;
+  localparam realtime PIX_PERIOD = 2 * PIX_HALF;
   localparam realtime APB_PERIOD = 5.0;
   localparam realtime CAPTURE = 1.0;
+
+  // Read window
+  // The response register loads ERRORS on the rising edge before the access phase. Its value was captured
+  // by the first synchroniser stage four apb_clk edges earlier, since the second stage, errors_gray_last_q
+  // and errors_gray_held_q each add one edge. A bit that changed less than the capture window before that
+  // edge may still be taken at its old value. A crossing register steps one pix_clk edge after its count,
+  // or two edges after the short count rises by two, and it takes a pix reset's clear on the same edge as
+  // the count. So a read must show a count that the reference held between 4 x 5 + 1 + 2 x 1.68 = 24.37 ns
+  // and 20 ns before the response edge, however fast the count moves. A count passed over in a rise by two
+  // counts as held at that edge. Where the capture window opened after a clear, the window starts at the
+  // clear, and the read must then be zero or a later count. +capture_edges gives a shorter pipeline.
+  int capture_edges = 4;
+  localparam realtime LAG = 2 * PIX_PERIOD;
+
+  // Zero window
+  // The held register takes zero while the pix reset flag is low. The flag is the pin's own reset
+  // synchroniser, which falls with the pin and rises on the second apb_clk edge after it, taken through two
+  // more stages. So ERRORS may also read all zeros where the pin was low at some time from 25 ns to 15 ns
+  // before the response edge.
+  localparam realtime ZERO_FROM = 5 * APB_PERIOD;
+  localparam realtime ZERO_TO = 3 * APB_PERIOD;
+
+  // The lag above holds while no crossing register falls more than this many counts behind
+  localparam int MOST_BEHIND = 2;
+
+  // pix_clk edges kept for the windows
+  localparam int HISTORY = 64;
+
+  // apb_clk intervals counted as near a pix reset in the messages
+  localparam int NEAR_RESET = 15;
 
   // stimulus
   localparam int BURSTS = 40;
   localparam int PATTERNS = 100;
   localparam int PACKETS = 100;
   localparam int QUIET = 20;
-  localparam int CEILING = 248;
+  localparam int STREAM_BEATS = 1500;
+  localparam int STREAM_PARTS = 8;
+  localparam int STREAM_RESETS = 6;
 
   // clocks and resets
   logic frl_clk = 1'b0;
@@ -110,12 +107,6 @@ module error_counts_tb;
 
   string field_names [3] = '{"packets dropped", "short lines", "long lines"};
 
-  // options
-  bit no_resets = 1'b0;
-  bit no_double = 1'b0;
-  int reset_edges_min = 2;
-  int resets_per_burst = 3;
-
   int errors = 0;
 
   function automatic void error(string text);
@@ -124,272 +115,276 @@ module error_counts_tb;
       $display("ERROR %0.3f ns: %s", $realtime, text);
   endfunction
 
-  // ---------------------------------------------------------------- reference bookkeeping
+  // ---------------------------------------------------------------- pix resets
 
-  logic [23:0] current = '0;
-  logic [7:0]  peak [3] = '{default: '0};
-  bit          moved = 1'b0;
-  bit          in_reset = 1'b0;
-  int          pix_resets = 0;
+  typedef struct {
+    realtime fall;
+    realtime rise;
+  } pin_low_t;
+
+  pin_low_t pin_lows [$];
+  realtime  clears [$];
+  realtime  last_pix_rise = -1.0e9;
+  int       pix_resets = 0;
+  int       aimed_resets = 0;
+
+  always @(posedge pix_clk)
+    last_pix_rise = $realtime;
+
+  function automatic bit pin_low_between(realtime first, realtime last);
+    foreach (pin_lows[i])
+      if (pin_lows[i].fall < last && pin_lows[i].rise > first)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Find the last clear at or before a time
+  function automatic realtime clear_before(realtime limit);
+    realtime found;
+    found = -1.0e9;
+    foreach (clears[i])
+      if (clears[i] <= limit && clears[i] > found)
+        found = clears[i];
+    return found;
+  endfunction
+
+  // ---------------------------------------------------------------- reference history
+
+  realtime     edge_times [HISTORY] = '{default: -1.0e9};
+  logic [23:0] edge_counts [HISTORY] = '{default: '0};
+  bit          edge_clears [HISTORY] = '{default: 1'b0};
+  int          newest = 0;
+
+  // Model of the crossing registers, to check the lag
+  logic [7:0] crossing [3] = '{default: '0};
+  logic [7:0] last_count [3] = '{default: '0};
+  int         most_behind = 0;
+  bit         started = 1'b0;
 
   // event counts
   longint steps [3] = '{default: 0};
   longint increments [3] = '{default: 0};
+  longint wraps [3] = '{default: 0};
   longint double_steps = 0;
-  logic [7:0] highest [3] = '{default: '0};
 
-  // Model of the crossing registers
-  // They step one count a pix_clk cycle towards the reference and are cleared with it by the pix reset.
-  // The bench takes from the model only the times at which they move and are cleared.
-  logic [7:0] crossing [3] = '{default: '0};
-  logic [7:0] last_count [3] = '{default: '0};
-  realtime    moves [3][4] = '{default: '{default: -1.0e9}};
-  int         move_slot [3] = '{default: 0};
-  realtime    drop_time [3] = '{default: -1.0e9};
-  logic [7:0] after_drop [3] = '{default: '0};
-  int         most_behind = 0;
-  bit         started = 1'b0;
-
-  function automatic void note_move(int f, realtime edge_time);
-    moves[f][move_slot[f]] = edge_time;
-    move_slot[f] = (move_slot[f] + 1) % 4;
-  endfunction
-
-  // Step the model for the rising pix_clk edge just passed
-  function automatic void step_crossing();
+  // Record the reference after each rising pix_clk edge
+  // The counts move on rising pix_clk edges, so a read of the reference on the falling edge is free of
+  // races.
+  always @(negedge pix_clk) begin
     realtime    edge_time;
     logic [7:0] count;
+    logic [7:0] behind;
+    bit         cleared;
     edge_time = $realtime - PIX_HALF;
+    cleared = clears.size() > 0 && clears[$] > edge_time - 0.01 && clears[$] < edge_time + 0.01;
+    newest = (newest + 1) % HISTORY;
+    edge_times[newest] = edge_time;
+    edge_counts[newest] = reference;
+    edge_clears[newest] = cleared;
+
+    // Step the crossing model
     for (int f = 0; f < 3; f++) begin
       count = reference[8*f +: 8];
-      if (count < last_count[f]) begin
-        if (crossing[f] != 0) begin
-          crossing[f] = '0;
-          note_move(f, edge_time);
-          drop_time[f] = edge_time;
-          after_drop[f] = count;
+      if (cleared)
+        crossing[f] = '0;
+      else begin
+        if (crossing[f] != last_count[f])
+          crossing[f]++;
+        if (count != last_count[f]) begin
+          steps[f]++;
+          increments[f] += 8'(count - last_count[f]);
+          if (count < last_count[f])
+            wraps[f]++;
+          if (f == 1 && 8'(count - last_count[f]) == 8'd2)
+            double_steps++;
         end
       end
-      else if (crossing[f] != last_count[f]) begin
-        crossing[f]++;
-        note_move(f, edge_time);
+      behind = count - crossing[f];
+      if (started && int'(behind) > most_behind) begin
+        most_behind = int'(behind);
+        if (most_behind > MOST_BEHIND)
+          error($sformatf("the %s crossing register is %0d counts behind the count", field_names[f], behind));
       end
-      if (started && int'(count) - int'(crossing[f]) > most_behind)
-        most_behind = int'(count) - int'(crossing[f]);
       last_count[f] = count;
     end
-  endfunction
-
-  // Tell whether the captures at an edge and at the edge before must agree
-  // The last four moves always include the latest one up to the edge, since at most two follow it.
-  function automatic bit steady_at(int f, realtime edge_time);
-    for (int i = 0; i < 4; i++)
-      if (moves[f][i] > edge_time - APB_PERIOD - CAPTURE && moves[f][i] <= edge_time)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
-  // Note a change of the reference
-  // The counts move on rising pix_clk edges, which never meet a falling edge of either clock, so a read of
-  // the reference on a falling edge is free of races.
-  function automatic void note_reference();
-    logic [7:0] old_count;
-    logic [7:0] new_count;
-    if (!pix_rst_n || !dut.pix_reset_n)
-      in_reset = 1'b1;
-    if (reference != current)
-      moved = 1'b1;
-    for (int f = 0; f < 3; f++) begin
-      old_count = current[8*f +: 8];
-      new_count = reference[8*f +: 8];
-      if (new_count > old_count && !in_reset) begin
-        steps[f]++;
-        increments[f] += new_count - old_count;
-        if (f == 1 && new_count - old_count == 2)
-          double_steps++;
-      end
-      if (new_count > peak[f])
-        peak[f] = new_count;
-      if (new_count > highest[f] && !in_reset)
-        highest[f] = new_count;
-      if (drop_time[f] >= 0.0 && new_count > after_drop[f])
-        after_drop[f] = new_count;
-    end
-    current = reference;
-  endfunction
-
-  always @(negedge pix_clk) begin
-    step_crossing();
-    note_reference();
   end
 
+  // Tell whether the reference held a count at some time from start to finish
+  function automatic bit held(int f, logic [7:0] value, realtime start, realtime finish);
+    int         index;
+    int         older;
+    realtime    held_until;
+    logic [7:0] count;
+    logic [7:0] earlier;
+    held_until = 1.0e18;
+    for (int n = 0; n < HISTORY - 1; n++) begin
+      if (held_until <= start)
+        return 1'b0;
+      index = (newest - n + HISTORY) % HISTORY;
+      older = (index - 1 + HISTORY) % HISTORY;
+      count = edge_counts[index][8*f +: 8];
+      earlier = edge_counts[older][8*f +: 8];
+      if (edge_times[index] <= finish) begin
+        if (count == value)
+          return 1'b1;
+        if (!edge_clears[index] && 8'(count - earlier) == 8'd2 && 8'(count - 8'd1) == value &&
+            edge_times[index] >= start)
+          return 1'b1;
+      end
+      held_until = edge_times[index];
+    end
+    error("the reference history is too short for the window");
+    return 1'b0;
+  endfunction
+
+  // List the counts held from start to finish, for the messages
+  function automatic string held_list(int f, realtime start, realtime finish);
+    string      text;
+    realtime    held_until;
+    int         index;
+    logic [7:0] count;
+    logic [7:0] listed;
+    text = "";
+    held_until = 1.0e18;
+    for (int n = 0; n < HISTORY - 1 && held_until > start; n++) begin
+      index = (newest - n + HISTORY) % HISTORY;
+      count = edge_counts[index][8*f +: 8];
+      if (edge_times[index] <= finish && (text == "" || count != listed)) begin
+        text = (text == "") ? $sformatf("%0d", count) : $sformatf("%0d %s", count, text);
+        listed = count;
+      end
+      held_until = edge_times[index];
+    end
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------- synchroniser model counts
+
+`ifdef SYNC_MODEL
+  string errors_sync = "";
+  string flag_sync = "";
+
+  // Find a synchroniser by the end of its hierarchical name
+  function automatic string find_sync(string suffix);
+    foreach (metastable_sync_pkg::late_bits[name])
+      if (name.len() >= suffix.len() && name.substr(name.len() - suffix.len(), name.len() - 1) == suffix)
+        return name;
+    return "";
+  endfunction
+
+  function automatic bit split_at(realtime edge_time);
+    realtime split;
+    split = metastable_sync_pkg::last_split[errors_sync];
+    return split > edge_time - 0.01 && split < edge_time + 0.01;
+  endfunction
+`else
+  function automatic bit split_at(realtime edge_time);
+    return 1'b0;
+  endfunction
+`endif
+
+  // ---------------------------------------------------------------- intervals
+
   // Close an interval on every apb_clk falling edge
-  // Each interval keeps the time of its rising apb_clk edge, the most each count held, whether the
-  // captures at that edge and the edge before must agree, and any clear of the crossing registers.
-  longint      tick = 0;
-  realtime     edge_times [HISTORY] = '{default: -1.0e9};
-  logic [7:0]  peaks [HISTORY][3] = '{default: '{default: '0}};
-  bit          steady [HISTORY][3] = '{default: '{default: 1'b1}};
-  realtime     drop_times [HISTORY][3] = '{default: '{default: -1.0e9}};
-  logic [7:0]  after_drops [HISTORY][3] = '{default: '{default: '0}};
-  longint      last_reset_tick = 0;
-  longint      last_change_tick = 0;
-  event        interval_closed;
+  longint tick = 0;
+  longint last_response_tick = 0;
+  event   interval_closed;
 
   always @(negedge apb_clk) begin
-    int      slot;
-    realtime edge_time;
-    note_reference();
     tick++;
-    slot = int'(tick % HISTORY);
-    edge_time = $realtime - APB_PERIOD / 2;
-    edge_times[slot] = edge_time;
-    for (int f = 0; f < 3; f++) begin
-      peaks[slot][f] = peak[f];
-      steady[slot][f] = steady_at(f, edge_time);
-      drop_times[slot][f] = drop_time[f];
-      after_drops[slot][f] = after_drop[f];
-      peak[f] = current[8*f +: 8];
-      drop_time[f] = -1.0e9;
-    end
-    if (in_reset)
-      last_reset_tick = tick;
-    if (moved || in_reset)
-      last_change_tick = tick;
-    moved = 1'b0;
-    in_reset = 1'b0;
     -> interval_closed;
   end
 
   // ---------------------------------------------------------------- register reads
 
-  longint      reads = 0;
-  longint      above [3] = '{default: 0};
-  longint      below [3] = '{default: 0};
-  longint      unsettled [3] = '{default: 0};
-  longint      far [3] = '{default: 0};
-  longint      settled_reads = 0;
-  longint      final_settled_reads = 0;
-  bit          stimulus_done = 1'b0;
-  bit          have_last = 1'b0;
-  logic [7:0]  last_value [3];
-  longint      last_oldest [3];
-  longint      longest_wait [3] = '{default: 0};
-  longint      long_windows [3] = '{default: 0};
+  longint     reads = 0;
+  longint     steady_reads = 0;
+  longint     final_steady_reads = 0;
+  longint     zero_reads = 0;
+  longint     clear_reads = 0;
+  longint     split_reads = 0;
+  longint     failed_split_reads = 0;
+  longint     outside [3] = '{default: 0};
+  longint     far = 0;
+  bit         stimulus_done = 1'b0;
+  bit         reads_done = 1'b0;
+  int         idle_min = 0;
+  int         idle_max = 0;
+  logic [31:0] last_read = '0;
 
-  function automatic int slot_of(longint interval);
-    return int'(interval % HISTORY);
-  endfunction
-
-  // Find the oldest interval whose capture a read can show
-  // The search stops three short of the history, so that the next read still finds this read's oldest.
-  function automatic longint oldest_capture(int f);
-    for (int j = READ_DELAY; j <= HISTORY - 3; j++)
-      if (tick - j <= 0 || steady[slot_of(tick - j)][f])
-        return tick - j;
-    error($sformatf("read %0d: the %s captures agreed at no edge from %0d to %0d intervals back", reads,
-                    field_names[f], READ_DELAY, HISTORY - 3));
-    return tick - (HISTORY - 3);
-  endfunction
-
-  function automatic logic [7:0] window_peak(int f, longint oldest);
-    logic [7:0] value;
-    value = '0;
-    for (longint m = oldest; m <= tick; m++)
-      if (peaks[slot_of(m)][f] > value)
-        value = peaks[slot_of(m)][f];
-    return value;
-  endfunction
-
-  // Find the most a count held after a clear between the previous read's captures and this read's
-  // Sets cleared only where the crossing registers were cleared in that time.
-  function automatic logic [7:0] peak_after_clear(int f, longint previous_oldest, output bit cleared);
-    logic [7:0] value;
-    realtime    earliest;
-    realtime    latest;
-    value = '0;
-    cleared = 1'b0;
-    earliest = edge_times[slot_of(previous_oldest)] - CAPTURE;
-    latest = edge_times[slot_of(tick)];
-    for (longint m = previous_oldest; m <= tick; m++) begin
-      if (cleared) begin
-        if (peaks[slot_of(m)][f] > value)
-          value = peaks[slot_of(m)][f];
-      end
-      else if (drop_times[slot_of(m)][f] > earliest && drop_times[slot_of(m)][f] <= latest) begin
-        cleared = 1'b1;
-        value = after_drops[slot_of(m)][f];
-      end
-    end
-    return value;
-  endfunction
-
-  // Check one ERRORS read against the three rules
+  // Check one ERRORS read against the windows
   function automatic void check_read(logic [31:0] data);
+    realtime    response;
+    realtime    capture_edge;
+    realtime    oldest;
+    realtime    start;
+    realtime    cleared;
     logic [7:0] value;
-    logic [7:0] limit;
-    logic [7:0] after_clear;
-    longint     oldest;
-    string      where;
-    bit         settled;
+    bit         zero_allowed;
     bit         near_reset;
-    bit         cleared;
+    bit         steady;
+    bit         failed;
+    bit         zeroed;
+    string      where;
+    string      from_clear;
     reads++;
-    near_reset = tick - last_reset_tick < NEAR_RESET;
-    where = near_reset ? ", near a pix reset" : "";
-    settled = tick - last_change_tick >= SETTLE;
+    response = $realtime - APB_PERIOD / 2;
+    capture_edge = response - capture_edges * APB_PERIOD;
+    oldest = capture_edge - CAPTURE - LAG;
+    cleared = clear_before(capture_edge - CAPTURE);
+    zero_allowed = data[23:0] == '0 && pin_low_between(response - ZERO_FROM, response - ZERO_TO);
+    near_reset = pin_low_between(response - NEAR_RESET * APB_PERIOD, response);
+    where = "";
+    if (near_reset)
+      where = ", near a pix reset";
+    steady = 1'b1;
+    failed = 1'b0;
+    zeroed = 1'b0;
     if (data[31:24] != 8'h0)
       error($sformatf("read %0d: ERRORS bits 31:24 are %02h", reads, data[31:24]));
+
     for (int f = 0; f < 3; f++) begin
       value = data[8*f +: 8];
-      oldest = oldest_capture(f);
-      if (tick - oldest > longest_wait[f])
-        longest_wait[f] = tick - oldest;
-      if (tick - oldest > READ_DELAY + 1)
-        long_windows[f]++;
-      limit = window_peak(f, oldest);
-      if (value > limit) begin
-        above[f]++;
-        far[f] += !near_reset;
-        error($sformatf("read %0d: %s read as %0d, above %0d, the most the count held in the last %0d intervals%s",
-                        reads, field_names[f], value, limit, tick - oldest + 1, where));
+      start = (cleared > oldest) ? cleared : oldest;
+      if (held_list(f, oldest, capture_edge) != $sformatf("%0d", value))
+        steady = 1'b0;
+      if (held(f, value, start, capture_edge))
+        continue;
+      if (zero_allowed) begin
+        zeroed = 1'b1;
+        continue;
       end
-      if (have_last && value < last_value[f]) begin
-        after_clear = peak_after_clear(f, last_oldest[f], cleared);
-        if (!cleared) begin
-          below[f]++;
-          far[f] += !near_reset;
-          error($sformatf("read %0d: %s read as %0d, below the previous read %0d, with no pix reset between%s",
-                          reads, field_names[f], value, last_value[f], where));
-        end
-        else if (value > after_clear) begin
-          below[f]++;
-          far[f] += !near_reset;
-          error($sformatf("read %0d: %s read as %0d, below the previous read %0d and above %0d, the most after the pix reset%s",
-                          reads, field_names[f], value, last_value[f], after_clear, where));
-        end
-      end
-      if (settled && value != current[8*f +: 8]) begin
-        unsettled[f]++;
-        error($sformatf("read %0d: %s read as %0d, %0d intervals after the last change of the count %0d", reads,
-                        field_names[f], value, tick - last_change_tick, current[8*f +: 8]));
-      end
-      last_value[f] = value;
-      last_oldest[f] = oldest;
+      failed = 1'b1;
+      far += !near_reset;
+      outside[f]++;
+      from_clear = "";
+      if (start > oldest)
+        from_clear = ", the pix reset's clear,";
+      error($sformatf("read %0d: %s read as %0d, not held from %0.3f%s to %0.3f ns (held %s)%s", reads,
+                      field_names[f], value, start, from_clear, capture_edge, held_list(f, start, capture_edge),
+                      where));
     end
-    if (settled) begin
-      settled_reads++;
+
+    zero_reads += zeroed;
+    clear_reads += cleared > oldest;
+    if (split_at(capture_edge)) begin
+      split_reads++;
+      failed_split_reads += failed;
+    end
+    if (steady) begin
+      steady_reads++;
       if (stimulus_done)
-        final_settled_reads++;
+        final_steady_reads++;
     end
-    have_last = 1'b1;
+    last_read = data;
   endfunction
 
-  // Read ERRORS back to back until the stimulus has ended and settled
+  // Read ERRORS until the stimulus has ended and the count has been still for four reads
   // The read data is sampled at the falling edge that opens the access phase, and it holds until the
   // transfer completes at the next rising edge.
   task automatic read_loop();
-    while (!(stimulus_done && final_settled_reads >= 4)) begin
+    int idle;
+    while (!(stimulus_done && final_steady_reads >= 4)) begin
       @(interval_closed);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
@@ -397,10 +392,19 @@ module error_counts_tb;
       apb_paddr = ADDR_ERRORS;
       @(interval_closed);
       apb_penable = 1'b1;
+      last_response_tick = tick;
       if (!apb_pready || apb_pslverr)
         error($sformatf("ERRORS read answered with pready %b and pslverr %b", apb_pready, apb_pslverr));
       else
         check_read(apb_prdata);
+      idle = $urandom_range(idle_max, idle_min);
+      if (idle > 0) begin
+        @(interval_closed);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        repeat (idle - 1)
+          @(interval_closed);
+      end
     end
     @(interval_closed);
     apb_psel = 1'b0;
@@ -426,6 +430,57 @@ module error_counts_tb;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
   endtask
+
+  // ---------------------------------------------------------------- pix reset pulses
+
+  // Pulse pix_rst_n over a number of pix_clk rising edges
+  // The pin never moves within 10 ps of a pix_clk edge, so that the bench and the design agree on the
+  // edge that clears the counts. An aimed pulse falls inside the capture window of an apb_clk edge whose
+  // capture a read will show, just before a pix_clk edge in that window, so that the flag and the cleared
+  // bits can both resolve late on that edge. The aim holds only while reads run back to back.
+  task automatic pulse_pix_reset(int edges, bit aimed);
+    realtime target;
+    realtime pix_edge;
+    realtime fall;
+    bit      found;
+    pin_low_t low;
+    if (aimed) begin
+      found = 1'b0;
+      while (!found) begin
+        @(posedge apb_clk);
+        target = $realtime + APB_PERIOD;
+        pix_edge = last_pix_rise;
+        while (pix_edge <= target - CAPTURE)
+          pix_edge += PIX_PERIOD;
+        found = (tick + 2 + capture_edges - last_response_tick) % 2 == 0 &&
+                pix_edge > target - CAPTURE + 0.1 && pix_edge < target - 0.05;
+      end
+      fall = target - CAPTURE + 0.02 + (pix_edge - target + CAPTURE - 0.04) * $urandom_range(1000) / 1000.0;
+      #(fall - $realtime);
+      aimed_resets++;
+    end
+    else begin
+      @(posedge pix_clk);
+      #(0.001 * $urandom_range(1673, 10));
+    end
+    pix_rst_n = 1'b0;
+    low.fall = $realtime;
+    low.rise = 1.0e18;
+    pin_lows.push_back(low);
+    pix_resets++;
+    @(posedge pix_clk);
+    clears.push_back($realtime);
+    repeat (edges - 1)
+      @(posedge pix_clk);
+    #(0.001 * $urandom_range(1673, 10));
+    pix_rst_n = 1'b1;
+    pin_lows[$].rise = $realtime;
+  endtask
+
+  // Hold the pin low over two to eight edges, or 20 to 60 edges for one pulse in four
+  function automatic int reset_edges();
+    return ($urandom_range(3) == 0) ? $urandom_range(60, 20) : $urandom_range(8, 2);
+  endfunction
 
   // ---------------------------------------------------------------- video
 
@@ -509,18 +564,15 @@ module error_counts_tb;
     video_idle(1 + pattern_gap());
   endtask
 
-  // Pick a pattern, keeping each count clear of its wrap
   task automatic send_video(int count);
     line_kind_t kind;
     repeat (count) begin
       case ($urandom_range(9))
-        0, 1, 2, 3, 4: kind = no_double ? LINE_SINGLE : LINE_DOUBLE;
+        0, 1, 2, 3, 4: kind = LINE_DOUBLE;
         5: kind = LINE_SINGLE;
         6, 7, 8: kind = LINE_LONG;
         default: kind = LINE_FULL;
       endcase
-      if ((kind != LINE_LONG && current[15:8] >= CEILING) || (kind == LINE_LONG && current[23:16] >= CEILING))
-        kind = LINE_FULL;
       send_pattern(kind);
     end
   endtask
@@ -532,6 +584,8 @@ module error_counts_tb;
   logic [255:0] sent_packets [$];
   int           sent_epochs [$];
   longint       packets_sent [3] = '{default: 0};
+  longint       stream_beats = 0;
+  bit           stream_stop = 1'b0;
 
   task automatic send_packet_beat(int epoch, logic [63:0] data, bit last, output bit taken);
     taken = 1'b0;
@@ -604,23 +658,23 @@ module error_counts_tb;
         1, 2: kind = PACKET_EARLY;
         default: kind = PACKET_UNENDED;
       endcase
-      if (kind != PACKET_GOOD && current[7:0] >= CEILING)
-        kind = PACKET_GOOD;
       send_packet(kind);
     end
   endtask
 
-  // ---------------------------------------------------------------- pix resets
-
-  // Pulse pix_rst_n over a number of pix_clk rising edges, at a random phase of the clock
-  task automatic pulse_pix_reset(int edges);
-    #(0.001 * $urandom_range(1683));
-    pix_rst_n = 1'b0;
-    pix_resets++;
-    repeat (edges)
-      @(posedge pix_clk);
-    #(0.001 * $urandom_range(1683));
-    pix_rst_n = 1'b1;
+  // Offer one-beat packets back to back, each with pkt_tlast, until a number is taken or stream_stop is set
+  // Each beat taken is dropped, so the drop count moves on every pix_clk edge while pkt_tready is high.
+  task automatic send_stream(int limit);
+    @(negedge pix_clk);
+    pkt_tlast = 1'b1;
+    pkt_tvalid = 1'b1;
+    while (!stream_stop && (limit == 0 || stream_beats < limit)) begin
+      pkt_tdata = {$urandom, $urandom};
+      stream_beats += pkt_tready;
+      @(negedge pix_clk);
+    end
+    pkt_tvalid = 1'b0;
+    pkt_tlast = 1'b0;
   endtask
 
   // ---------------------------------------------------------------- link
@@ -698,20 +752,158 @@ module error_counts_tb;
       take_unit(decoder.units.pop_front());
   end
 
-  // ---------------------------------------------------------------- sequence
+  // ---------------------------------------------------------------- cases
 
   function automatic void report(string label);
-    $display("%s: %0d reads (%0d settled), pix resets %0d, steps %0d/%0d/%0d (drops/short/long), short by two %0d",
-             label, reads, settled_reads, pix_resets, steps[0], steps[1], steps[2], double_steps);
+    $display("%s: %0d reads (%0d steady), pix resets %0d (%0d aimed), steps %0d/%0d/%0d (drops/short/long), short by two %0d",
+             label, reads, steady_reads, pix_resets, aimed_resets, steps[0], steps[1], steps[2], double_steps);
+  endfunction
+
+  // Bursts of lines and packets, with pix resets in three bursts of four
+  task automatic run_bursts();
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      fork
+        send_video(PATTERNS);
+        send_packets(PACKETS);
+        if (burst % 4 != 1)
+          for (int pulse = 0; pulse < 3; pulse++) begin
+            #(1.0 * $urandom_range(1500, 100));
+            pulse_pix_reset(reset_edges(), pulse != 1);
+          end
+      join
+      repeat (QUIET)
+        @(interval_closed);
+      report($sformatf("part %0d", burst));
+    end
+  endtask
+
+  // One stream of packets that are all dropped, and reads every 4 to 12 apb_clk cycles
+  task automatic run_stream();
+    send_stream(STREAM_BEATS);
+    repeat (QUIET)
+      @(interval_closed);
+    report("part 0");
+  endtask
+
+  // Streams with pix resets at random and aimed phases
+  task automatic run_stream_resets();
+    for (int part = 0; part < STREAM_PARTS; part++) begin
+      stream_stop = 1'b0;
+      fork
+        send_stream(0);
+        begin
+          for (int pulse = 0; pulse < STREAM_RESETS; pulse++) begin
+            #(1.0 * $urandom_range(1200, 300));
+            pulse_pix_reset(reset_edges(), pulse % 2 == 0);
+          end
+          #300;
+          stream_stop = 1'b1;
+        end
+      join
+      repeat (QUIET)
+        @(interval_closed);
+      report($sformatf("part %0d", part));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- sequence
+
+  // Report the run and require every part of it to have taken place
+  function automatic void conclude(string test_case);
+    int unsent;
+    report("total");
+    $display("events: %0d packets dropped, %0d short lines in %0d steps, %0d long lines, counts wrapped %0d/%0d/%0d times",
+             increments[0], increments[1], steps[1], increments[2], wraps[0], wraps[1], wraps[2]);
+    $display("patterns: %0d double, %0d single, %0d long, %0d full lines; packets: %0d good, %0d early, %0d unended, %0d streamed",
+             patterns_sent[LINE_DOUBLE], patterns_sent[LINE_SINGLE], patterns_sent[LINE_LONG],
+             patterns_sent[LINE_FULL], packets_sent[PACKET_GOOD], packets_sent[PACKET_EARLY],
+             packets_sent[PACKET_UNENDED], stream_beats);
+    $display("link: %0d lines, %0d islands, %0d packets cleared by a pix reset, %0d framing blocks checked",
+             lines_seen, islands, packets_lost, framing.blocks_checked);
+`ifdef SYNC_MODEL
+    $display("synchroniser of ERRORS: %0d bit captures inside the window, %0d taken late, %0d captures split a count",
+             metastable_sync_pkg::window_bits[errors_sync], metastable_sync_pkg::late_bits[errors_sync],
+             metastable_sync_pkg::split_captures[errors_sync]);
+    if (flag_sync == "")
+      $display("synchroniser of the pix reset flag: none");
+    else
+      $display("synchroniser of the pix reset flag: %0d captures inside the window, %0d taken late",
+               metastable_sync_pkg::window_bits[flag_sync], metastable_sync_pkg::late_bits[flag_sync]);
+`else
+    $display("synchronisers: RTL");
+`endif
+    $display("windows: %0d steady reads, %0d from a clear, %0d of a split capture, %0d zeroed ahead of the count by the pix reset flag, a crossing register at most %0d behind its count",
+             steady_reads, clear_reads, split_reads, zero_reads, most_behind);
+
+    if (final_steady_reads == 0)
+      error("no steady read after the last event");
+    if (framing.blocks_checked == 0)
+      error("no framing block on the link");
+    if (test_case == "stream") begin
+      $display("stream: %0d beats taken, %0d packets dropped, last read %08h", stream_beats, increments[0],
+               last_read);
+      if (stream_beats != STREAM_BEATS || increments[0] != STREAM_BEATS)
+        error($sformatf("the stream dropped %0d packets, not %0d", increments[0], STREAM_BEATS));
+      if (last_read != 32'(STREAM_BEATS % 256))
+        error($sformatf("the last read is %08h, not %08h", last_read, 32'(STREAM_BEATS % 256)));
+      if (wraps[0] == 0)
+        error("the drop count never wrapped");
+    end
+    else begin
+      if (pix_resets == 0 || aimed_resets == 0)
+        error("no pix reset or no aimed pix reset");
+      if (steps[0] == 0)
+        error("the packets dropped count never rose");
+`ifdef SYNC_MODEL
+      if (metastable_sync_pkg::split_captures[errors_sync] == 0)
+        error("the synchroniser model never split a count");
+      if (split_reads == 0)
+        error("no read showed the capture of a split count");
+      if (flag_sync == "" || metastable_sync_pkg::late_bits[flag_sync] == 0)
+        error("the pix reset flag was never taken late");
+`endif
+    end
+    if (test_case == "bursts") begin
+      unsent = 0;
+      foreach (sent_epochs[i])
+        if (sent_epochs[i] == pix_resets)
+          unsent++;
+      if (unsent > 0)
+        error($sformatf("%0d packets sent after the last pix reset never reached the link", unsent));
+      for (int f = 1; f < 3; f++)
+        if (steps[f] == 0)
+          error($sformatf("the %s count never rose", field_names[f]));
+      if (double_steps == 0)
+        error("the short count never rose by two in one cycle");
+      if (lines_seen == 0 || islands == 0)
+        error("no line or no island on the link");
+    end
+
+    $display("failed reads: outside the window %0d/%0d/%0d, far from a pix reset %0d, of a split capture %0d",
+             outside[0], outside[1], outside[2], far, failed_split_reads);
+    $display("%0d errors", errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
   endfunction
 
   initial begin
-    int edges;
-    int unsent;
-    no_resets = $test$plusargs("no_resets");
-    no_double = $test$plusargs("no_double");
-    void'($value$plusargs("reset_edges_min=%d", reset_edges_min));
-    void'($value$plusargs("resets_per_burst=%d", resets_per_burst));
+    string test_case;
+    int    width;
+    test_case = "bursts";
+    void'($value$plusargs("case=%s", test_case));
+    void'($value$plusargs("capture_edges=%d", capture_edges));
+    if (test_case != "bursts" && test_case != "stream" && test_case != "stream_resets") begin
+      error($sformatf("unknown case %s", test_case));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (test_case == "stream") begin
+      idle_min = 2;
+      idle_max = 10;
+    end
+    width = (test_case == "bursts") ? 16 : 8;
 
     // Release the resets and configure the link
     #20;
@@ -722,87 +914,43 @@ module error_counts_tb;
     apb_write(ADDR_CTRL, 32'h0);
     apb_write(ADDR_LINK, 32'h0);
     apb_write(ADDR_VIDEO, {26'h0, 2'(DEPTH_8), 2'b00, 2'(FORMAT_444)});
-    apb_write(ADDR_WIDTH, 32'd16);
+    apb_write(ADDR_WIDTH, width);
     apb_write(ADDR_PACE, 32'h0);
     apb_write(ADDR_CTRL, 32'h1);
-    $display("configured: 4:4:4 at 8 bits, width 16, link enabled");
+    $display("configured: 4:4:4 at 8 bits, width %0d, link enabled", width);
+    $display("case: %s, capture %0d apb_clk edges before the response, reads every %0d to %0d apb_clk cycles",
+             test_case, capture_edges, idle_min + 2, idle_max + 2);
+`ifdef SYNC_MODEL
+    errors_sync = find_sync(".u_regs.u_errors_sync");
+    flag_sync = find_sync(".u_regs.u_errors_open_sync");
+    if (errors_sync == "")
+      error("no synchroniser model in u_regs.u_errors_sync");
+`endif
     started = 1'b1;
 
-    // Run the bursts with reads throughout
-    // Every fourth burst has no reset, so that the counts also climb past 128, and the others have several
-    // for the clears that the held register must filter.
-    fork
-      read_loop();
-      begin
-        for (int burst = 0; burst < BURSTS; burst++) begin
-          fork
-            send_video(PATTERNS);
-            send_packets(PACKETS);
-            if (!no_resets && burst % 4 != 1)
-              repeat (resets_per_burst) begin
-                #(1.0 * $urandom_range(1500, 100));
-                edges = ($urandom_range(3) == 0) ? $urandom_range(60, 20) : $urandom_range(8, reset_edges_min);
-                pulse_pix_reset(edges);
-              end
-          join
-          repeat (QUIET)
-            @(interval_closed);
-          report($sformatf("burst %0d", burst));
-        end
-        stimulus_done = 1'b1;
-      end
-    join
+    // Run the case with reads throughout
+    if (test_case == "bursts")
+      run_bursts();
+    else if (test_case == "stream")
+      run_stream();
+    else
+      run_stream_resets();
+    stimulus_done = 1'b1;
+    wait (reads_done);
 
     // Wait for the link to send the last packets
     repeat (40)
       @(interval_closed);
 
-    // Require every part of the run to have taken place
-    report("total");
-    $display("events: %0d packets dropped, %0d short lines in %0d steps, %0d long lines, highest counts %0d/%0d/%0d",
-             increments[0], increments[1], steps[1], increments[2], highest[0], highest[1], highest[2]);
-    $display("patterns: %0d double, %0d single, %0d long, %0d full lines; packets: %0d good, %0d early, %0d unended",
-             patterns_sent[LINE_DOUBLE], patterns_sent[LINE_SINGLE], patterns_sent[LINE_LONG],
-             patterns_sent[LINE_FULL], packets_sent[PACKET_GOOD], packets_sent[PACKET_EARLY],
-             packets_sent[PACKET_UNENDED]);
-    $display("link: %0d lines, %0d islands, %0d packets cleared by a pix reset, %0d framing blocks checked",
-             lines_seen, islands, packets_lost, framing.blocks_checked);
-    $display("synchroniser of ERRORS: %0d bit captures inside the window, %0d taken late, %0d captures split a count",
-             dut.u_regs.u_errors_sync.window_bits, dut.u_regs.u_errors_sync.late_bits,
-             dut.u_regs.u_errors_sync.split_captures);
-    $display("windows: longest %0d/%0d/%0d intervals, %0d/%0d/%0d reads past %0d, crossing registers at most %0d counts behind",
-             longest_wait[0] + 1, longest_wait[1] + 1, longest_wait[2] + 1, long_windows[0], long_windows[1],
-             long_windows[2], READ_DELAY + 2, most_behind);
-    unsent = 0;
-    foreach (sent_epochs[i])
-      if (sent_epochs[i] == pix_resets)
-        unsent++;
-    if (unsent > 0)
-      error($sformatf("%0d packets sent after the last pix reset never reached the link", unsent));
-    if (final_settled_reads == 0)
-      error("no settled read after the last event");
-    for (int f = 0; f < 3; f++)
-      if (steps[f] == 0)
-        error($sformatf("the %s count never rose", field_names[f]));
-    if (!no_double && double_steps == 0)
-      error("the short count never rose by two in one cycle");
-    if (!no_resets && pix_resets == 0)
-      error("no pix reset");
-    if (dut.u_regs.u_errors_sync.late_bits == 0)
-      error("the synchroniser model never took a bit late");
-    if (dut.u_regs.u_errors_sync.split_captures == 0)
-      error("the synchroniser model never split a count");
-    if (lines_seen == 0 || islands == 0)
-      error("no line or no island on the link");
-    $display("failed reads: above %0d/%0d/%0d, below %0d/%0d/%0d, settled %0d/%0d/%0d, far from a pix reset %0d/%0d/%0d",
-             above[0], above[1], above[2], below[0], below[1], below[2], unsettled[0], unsettled[1], unsettled[2],
-             far[0], far[1], far[2]);
-    $display("%0d errors", errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
+    conclude(test_case);
     $finish;
+  end
+
+  // Read from the end of the configuration
+  initial begin
+    wait (started);
+    read_loop();
+    reads_done = 1'b1;
   end
 
   // Stop a hung run

@@ -1,5 +1,13 @@
 // Synchroniser with a capture window
 
+// counts of every instance, by hierarchical name
+package metastable_sync_pkg;
+  longint  window_bits [string];
+  longint  late_bits [string];
+  longint  split_captures [string];
+  realtime last_split [string];
+endpackage
+
 module cdc_sync #(
   parameter int WIDTH = 1,
   parameter int STAGES = 2
@@ -21,16 +29,11 @@ module cdc_sync #(
   logic [WIDTH-1:0] prior;
   realtime          changed [WIDTH];
   int unsigned      state;
-
-  // counts read by the testbench
-  longint           window_bits = 0;
-  longint           late_bits = 0;
-  longint           split_captures = 0;
+  int unsigned      seed;
+  string            name;
 
   // Seed each instance from +sync_seed and its own name
   initial begin
-    string name;
-    int unsigned seed;
     seed = 1;
     void'($value$plusargs("sync_seed=%d", seed));
     name = $sformatf("%m");
@@ -41,6 +44,10 @@ module cdc_sync #(
       state = 1;
     for (int i = 0; i < WIDTH; i++)
       changed[i] = -1.0e9;
+    metastable_sync_pkg::window_bits[name] = 0;
+    metastable_sync_pkg::late_bits[name] = 0;
+    metastable_sync_pkg::split_captures[name] = 0;
+    metastable_sync_pkg::last_split[name] = -1.0e9;
   end
 
   // Step the generator, xorshift32
@@ -74,18 +81,20 @@ module cdc_sync #(
     end
     for (int i = 0; i < WIDTH; i++)
       if ($realtime - changed[i] < WINDOW) begin
-        window_bits++;
+        metastable_sync_pkg::window_bits[name]++;
         if (coin()) begin
           first[i] = prior[i];
-          late_bits++;
+          metastable_sync_pkg::late_bits[name]++;
           late[i / FIELD] = 1'b1;
         end
         else
           taken[i / FIELD] = 1'b1;
       end
     for (int g = 0; g < GROUPS; g++)
-      if (late[g] && taken[g])
-        split_captures++;
+      if (late[g] && taken[g]) begin
+        metastable_sync_pkg::split_captures[name]++;
+        metastable_sync_pkg::last_split[name] = $realtime;
+      end
     sync_q[0] <= first;
     for (int i = 1; i < STAGES; i++)
       sync_q[i] <= sync_q[i-1];
