@@ -509,10 +509,11 @@ answered in the documents.
        domain's flag, and the crossing registers, cleared at the reset's end, then changed several bits
        under a read that the flag no longer masked, so ERRORS could read a value that never existed.
      - serious
-     - The crossing registers clear with the reset, and the apb side takes each count only when two
-       successive synchronised samples agree. A mixed sample lasts one apb_clk cycle and is dropped, at
-       any reset length and any clock ratio.
-     - tests/error_counts (pix resets of one to 60 edges, with synchronisers that resolve at random)
+     - The crossing registers clear with the reset, and the apb side took each count only when two
+       successive synchronised samples agreed. That held ERRORS through a stream of errors, and
+       release 3.1 replaces it: the sample across the clear is replaced by zero under the pix reset
+       pin's own synchroniser on apb_clk (plan, Clocks).
+     - tests/error_counts (pix resets and error streams, with synchronisers that resolve at random)
    * - V2
      - A short reset that the apb side does not see would leave the domain without its fresh copy, and
        a request already high at the reset's end would close without a copy.

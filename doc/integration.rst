@@ -3,8 +3,8 @@ Integration
 
 ``frltx`` is delivered as a hard block for the SoC top level. This note tells you what the top must
 provide and what it can take from the block's views. The ports, registers and their behaviour are in the
-interface description. The views and every figure below are those of release 3.0, run 14 of the run
-records, unless a row names another source. Release 3.0 keeps release 1.1's outline, pins and pin order,
+interface description. The views and every figure below are those of release 3.1, run 15 of the run
+records, unless a row names another source. Release 3.1 keeps release 1.1's outline, pins and pin order,
 so it drops into release 1.1's place in the SoC unchanged. Inside, it gates each macro clock pin, reads
 the packet buffer only when its data may have changed, and carries spare cells.
 
@@ -86,14 +86,13 @@ Supply and IR drop
 
 The supply pins, VDD and VSS, are the block's M9 straps over the core. Connect the top's M9 grid to them
 along their whole length. The specification's limit of 2.5% static IR drop a rail is shared between the
-levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 0.58%
-(4.1 mV) in the workload run, so the top's grid must keep its drop at the block's pins within the
-remaining 1.92%.
+levels, since their drops add. The block's own drop, with the supply fed over its M9 pins, is 0.63%
+(4.4 mV, VDD) in the workload run, so the top's grid must keep its drop at the block's pins within the
+remaining 1.87%.
 
 In the workload run the block takes 46.2 mW at the typical corner, 38.1 mW of it in the ten macros,
 of which the specification's assumption is 3 mW a macro. Release 2.1 took 46.1 mW, release 2.0 51.1 mW
-and release 1.1 82.3 mW. The power and the drop come from the stand-in sign-off run, whose bench is a
-copy of the locked bench with the design at its own width (README, What is open).
+and release 1.1 82.3 mW. The power and the drop are sign-off's.
 
 Clocks
 ------
@@ -108,33 +107,33 @@ Clocks
      - mean arrival at the port registers, SS / FF
    * - frl_clk
      - 1.000 ns
-     - 164.5 to 191.1 ps
-     - 101.0 to 123.5 ps
-     - 157.4 / 102.5 ps
+     - 164.4 to 188.5 ps
+     - 101.0 to 124.0 ps
+     - 161.1 / 101.6 ps
    * - pix_clk
      - 1.6835 ns
-     - 164.7 to 214.3 ps
-     - 96.6 to 134.9 ps
-     - 176.5 / 113.7 ps
+     - 166.6 to 231.3 ps
+     - 100.8 to 145.0 ps
+     - 195.8 / 121.5 ps
    * - apb_clk
      - 5.000 ns
-     - 100.4 to 102.7 ps
-     - 63.0 to 65.5 ps
-     - 91.6 / 59.8 ps
+     - 100.0 to 101.9 ps
+     - 62.5 to 64.8 ps
+     - 93.2 / 59.3 ps
    * - scan_clk
      - 10.000 ns
      - test only
      - test only
-     - 221.2 / 136.0 ps in shift
+     - 218.0 / 128.9 ps in shift
 
 The insertion delays of frl_clk and pix_clk are the same in func and capture mode, because both reach the
 registers through the clock controller's PLL gate. They are measured by ``make measure`` with each
 corner's extracted wires, and include the clock controller at each fast clock pin. apb_clk reaches its
-197 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
-phase of at least 2,494.3 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
-an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 1.4 ps after the
-flops' mean in frl_clk and 0.1 ps after it in pix_clk. Skew is 25.2 ps (frl_clk) and 49.6 ps (pix_clk) at SS,
-and 22.6 and 38.3 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
+201 registers through the register clock multiplexer, whose AO22 is the root of their tree, with a high
+phase of at least 2,494.5 ps at SS. Each macro clock pin is driven by its own clock gate, which passes
+an edge only in a cycle that accesses the port. At SS the latest macro pin arrives 4.6 ps after the
+flops' mean in frl_clk and 8.9 ps after it in pix_clk. Skew is 24.0 ps (frl_clk) and 64.7 ps (pix_clk) at SS,
+and 23.0 and 44.2 ps at FF. The mean arrivals are sign-off's. Balance the PHY's tree to frl_clk's and
 the display pipe's tree to pix_clk's mean arrival.
 
 frl_clk, pix_clk and apb_clk are asynchronous to each other, and every crossing inside the block goes
@@ -249,11 +248,11 @@ has none into the clock controllers. Apply these bounds of the table at the top.
 reaches the outputs that it clears through the combinational arcs of the table.
 
 Each mode's models are checked against flat timing of the routed block with that mode's constraints
-(``make test_views``). In run 14 every side of every port agrees with it within the check's tolerance
-except nine output sides, which read up to 1.05 ps less slack than flat timing: ``vid_ready`` setup at
-SS in func and capture (0.14 ps beyond its tolerance), ``apb_pready`` setup at TT and FF in capture, and
-``scan_out[2]``, ``[3]``, ``[6]``, ``[7]`` and ``[11]`` setup at FF in shift. The models are pessimistic
-there, so a top that times the block from its models is safe on those sides.
+(``make test_views``). In run 15 every side of every port agrees with it within the check's tolerance
+except fourteen output sides, which read up to 0.33 ps less slack than flat timing (0.008 to 0.126 ps
+beyond their tolerances): ``pkt_tready`` setup at SS and FF in func and capture, and ``scan_out[1]``,
+``[3]``, ``[5]``, ``[7]``, ``[9]``, ``[11]`` and ``[13]`` setup at SS, TT or FF in shift. The models are
+pessimistic there, so a top that times the block from its models is safe on those sides.
 
 Reset behaviour
 ---------------
@@ -318,8 +317,8 @@ Estimates
 ---------
 
 The register files have a typical timing view only, which the constraints derate by 10% either way at
-every corner. The read and write paths of the register files (setup +246.0 ps on the read path into the
-unpacker at SS, hold +27.7 ps into packet buffer macro 1 at FF, from ``make paths``), the macros' share of
+every corner. The read and write paths of the register files (setup +256.5 ps on the read path into the
+unpacker at SS, hold +15.8 ps into line buffer macro 7 at FF, from ``make paths``), the macros' share of
 power (38.1 mW) and the IR drop that follows from it are therefore estimates.
 
 Shared definitions

@@ -818,4 +818,5 @@ corrected estimate is about 28,000 placed instances. These counts are from run 6
 Release 2.0 has 24,365 standard cells, 90 spare cells with 126 ties, 3,516 taps and 10 macros from
 17,973 synthesised cells (run 11). Release 2.1 keeps them all and uses 2 of the spare cells (run 12).
 Release 3.0 has 24,631 standard cells, 100 spare cells with 140 ties in 10 groups, 3,516 taps and 10
-macros from 18,014 synthesised cells (run 14).
+macros from 18,014 synthesised cells (run 14). Release 3.1 has 24,786 standard cells, the same spares and taps, and 10 macros
+from 17,853 synthesised cells (run 15).

@@ -61,24 +61,19 @@ The testmode run toggles scan_clk with a 10 ns period. Every run decodes `phy_da
 grammar, every line and packet against the model, the turn rule, blanking while work waits, the video count of
 each unit, pacing, buffer fill, reset behaviour of the ports and the registers it reads.
 
-## Bench parameter
+## Accumulator widths
 
-The bench top has an `ACC_WIDTH` parameter, 768 by default, which it passes to the design, so the same
-runs also build at 384 and 512 (tests/widths). Sign-off refuses a parameter override on the bench and cannot
-build it against a netlist, so its mutation check, gate-level runs and workload activity run only in make's
-stand-in run, on a copy of `frltx_tb.sv` that instantiates the design at its own width (tb/pending).
+The bench instantiates the design with no parameter, at its own `ACC_WIDTH` of 768. tests/widths
+(`make test_widths`) runs the same twelve runs at 384 and 512 on a copy of the RTL whose `ACC_WIDTH`
+default differs in that one line.
 
 ## Mutants that survive
 
-The mutation check of the stand-in run catches 29 of 30 mutants over all modules and 17 of 20 in control
-logic. Four mutants survive. The two of pkt_ingress change nothing that the ports can show, by the
-reasoning below, and no test was found for them. The two of the register file hold the error counts'
-agreement check at 1, so ERRORS would take every synchronised sample. In simulation a synchroniser never
-mixes old and new bits, so no port shows it, and tests/error_counts, whose synchroniser model resolves late
-bits at random, fails on exactly that change.
+Sign-off's mutation check in run 15 caught 29 of 30 mutants over all modules and 19 of 20 in control
+logic. The two survivors are in pkt_ingress and change nothing that the ports can show, by the reasoning
+below, and no test was found for them.
 
 | mutant | change | why no port shows it |
 | --- | --- | --- |
 | pkt_ingress wr_data[42] stuck at 1 when no beat is accepted | the packet buffer's write data while its write enable is low | an accepted beat always loads the data again before the write |
 | pkt_ingress `!discard_q` stuck at 1 in wr_valid | discarded beats are written at the tentative pointer | the next good packet's first beat overwrites that slot before any read, and no write happens into a full buffer |
-| apb_regs agreement of two samples stuck at 1 (two draws) | ERRORS takes every synchronised sample of the counts | an ideal synchroniser never gives a mixed sample; tests/error_counts catches it |
