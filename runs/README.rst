@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst at the slow corner with 5% OCV
 and the specification's uncertainty: from the router's timer at placement for runs 1 and 2, and from
-sign-off's own extraction in all three modes for runs 3 to 14. Area is the standard-cell area without
+sign-off's own extraction in all three modes for runs 3 to 15. Area is the standard-cell area without
 macros.
 
-The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 3.0 (run
-14). It shows the register files, the pins by interface and the registers coloured by clock, with each
+The picture layout.png is drawn by ``scripts/layout_picture`` from the routed DEF of release 3.1 (run
+15). It shows the register files, the pins by interface and the registers coloured by clock, with each
 macro clock gate and each spare group framed, without the supply mesh and the signal wires.
 signoff.csv is written by the sign-off command's ``--record``.
 
@@ -20,7 +20,9 @@ read enable alone, on the grounds of release 2.0's power report, and builds that
 release 2.0's layout from two spare cells. Run 13 rebuilds it in the ECO form, with rtl/ back at
 release 2.0's RTL and the change as a patch in eco/, and takes the views' SPEF from the OpenROAD
 extractor. Release 3.0 (run 14) lifts the freeze for the mends of five faults that failed tests, and
-is laid out anew from synthesis in release 1.1's outline and pins with the read enable in the RTL.
+is laid out anew from synthesis in release 1.1's outline and pins with the read enable in the RTL. Release 3.1
+(run 15) lifts it for the error counts' crossing, whose agreement check held ERRORS through a stream of
+errors (a failing test), and is laid out anew in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +177,13 @@ is laid out anew from synthesis in release 1.1's outline and pins with the read 
      - 0
      - 24,631 cells, 53.0%, 46.2 mW (stand-in)
      - `Release 3.0 <14-release-3.0.rst>`_
+   * - 15
+     - 2f8cc24, fresh clone, release 3.1
+     - release 1.1's layout from its commit, release 3.1 from synthesis to GDS, sign-off, release bars, own scripts
+     - +181.1 / +128.5 / +1,335
+     - 0
+     - +15.8 (FF, every mode)
+     - 0
+     - 0
+     - 24,786 cells, 52.9%, 46.2 mW
+     - `Release 3.1 <15-release-3.1.rst>`_
