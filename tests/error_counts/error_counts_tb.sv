@@ -109,9 +109,10 @@ module error_counts_tb;
 
   int errors = 0;
 
-  function automatic void error(string text);
+  // Show the first 20 errors, and every error marked always_show
+  function automatic void error(string text, bit always_show = 1'b0);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20 || always_show)
       $display("ERROR %0.3f ns: %s", $realtime, text);
   endfunction
 
@@ -155,11 +156,20 @@ module error_counts_tb;
   bit          edge_clears [HISTORY] = '{default: 1'b0};
   int          newest = 0;
 
-  // Model of the crossing registers, to check the lag
-  logic [7:0] crossing [3] = '{default: '0};
-  logic [7:0] last_count [3] = '{default: '0};
-  int         most_behind = 0;
-  bit         started = 1'b0;
+  // Crossing registers of the design in the ERRORS layout, to check the lag
+  wire  [23:0] crossing_gray = {dut.u_regs.long_gray_q, dut.u_regs.short_gray_q, dut.u_regs.drops_gray_q};
+  logic [7:0]  last_count [3] = '{default: '0};
+  bit          lagged [3] = '{default: 1'b0};
+  int          most_behind = 0;
+  bit          started = 1'b0;
+
+  function automatic logic [7:0] decode_gray(logic [7:0] gray);
+    logic [7:0] count;
+    count[7] = gray[7];
+    for (int i = 6; i >= 0; i--)
+      count[i] = count[i+1] ^ gray[i];
+    return count;
+  endfunction
 
   // event counts
   longint steps [3] = '{default: 0};
@@ -182,28 +192,24 @@ module error_counts_tb;
     edge_counts[newest] = reference;
     edge_clears[newest] = cleared;
 
-    // Step the crossing model
+    // Count the steps and measure each crossing register's lag
+    // A crossing register ahead of its count shows as far behind, which is just as wrong.
     for (int f = 0; f < 3; f++) begin
       count = reference[8*f +: 8];
-      if (cleared)
-        crossing[f] = '0;
-      else begin
-        if (crossing[f] != last_count[f])
-          crossing[f]++;
-        if (count != last_count[f]) begin
-          steps[f]++;
-          increments[f] += 8'(count - last_count[f]);
-          if (count < last_count[f])
-            wraps[f]++;
-          if (f == 1 && 8'(count - last_count[f]) == 8'd2)
-            double_steps++;
-        end
+      if (!cleared && count != last_count[f]) begin
+        steps[f]++;
+        increments[f] += 8'(count - last_count[f]);
+        if (count < last_count[f])
+          wraps[f]++;
+        if (f == 1 && 8'(count - last_count[f]) == 8'd2)
+          double_steps++;
       end
-      behind = count - crossing[f];
-      if (started && int'(behind) > most_behind) begin
+      behind = count - decode_gray(crossing_gray[8*f +: 8]);
+      if (started && int'(behind) > most_behind)
         most_behind = int'(behind);
-        if (most_behind > MOST_BEHIND)
-          error($sformatf("the %s crossing register is %0d counts behind the count", field_names[f], behind));
+      if (started && int'(behind) > MOST_BEHIND && !lagged[f]) begin
+        lagged[f] = 1'b1;
+        error($sformatf("the %s crossing register is %0d counts behind the count", field_names[f], behind));
       end
       last_count[f] = count;
     end
@@ -304,6 +310,7 @@ module error_counts_tb;
   longint     clear_reads = 0;
   longint     split_reads = 0;
   longint     failed_split_reads = 0;
+  longint     failed_clear_reads = 0;
   longint     outside [3] = '{default: 0};
   longint     far = 0;
   bit         stimulus_done = 1'b0;
@@ -325,8 +332,11 @@ module error_counts_tb;
     bit         steady;
     bit         failed;
     bit         zeroed;
+    bit         stale;
+    bit         before_clear;
     string      where;
     string      from_clear;
+    string      what;
     reads++;
     response = $realtime - APB_PERIOD / 2;
     capture_edge = response - capture_edges * APB_PERIOD;
@@ -340,6 +350,7 @@ module error_counts_tb;
     steady = 1'b1;
     failed = 1'b0;
     zeroed = 1'b0;
+    stale = 1'b0;
     if (data[31:24] != 8'h0)
       error($sformatf("read %0d: ERRORS bits 31:24 are %02h", reads, data[31:24]));
 
@@ -357,15 +368,24 @@ module error_counts_tb;
       failed = 1'b1;
       far += !near_reset;
       outside[f]++;
+
+      // Tell a count held before the clear, which only the rule for reads after a clear fails
+      // These are shown past the limit, since a bad run can give a few of them among hundreds of others.
+      before_clear = start > oldest && held(f, value, oldest, start);
+      stale |= before_clear;
       from_clear = "";
       if (start > oldest)
         from_clear = ", the pix reset's clear,";
-      error($sformatf("read %0d: %s read as %0d, not held from %0.3f%s to %0.3f ns (held %s)%s", reads,
+      what = "";
+      if (before_clear)
+        what = ", a count from before the clear";
+      error($sformatf("read %0d: %s read as %0d, not held from %0.3f%s to %0.3f ns (held %s)%s%s", reads,
                       field_names[f], value, start, from_clear, capture_edge, held_list(f, start, capture_edge),
-                      where));
+                      what, where), before_clear);
     end
 
     zero_reads += zeroed;
+    failed_clear_reads += stale;
     clear_reads += cleared > oldest;
     if (split_at(capture_edge)) begin
       split_reads++;
@@ -821,9 +841,9 @@ module error_counts_tb;
     $display("link: %0d lines, %0d islands, %0d packets cleared by a pix reset, %0d framing blocks checked",
              lines_seen, islands, packets_lost, framing.blocks_checked);
 `ifdef SYNC_MODEL
-    $display("synchroniser of ERRORS: %0d bit captures inside the window, %0d taken late, %0d captures split a count",
-             metastable_sync_pkg::window_bits[errors_sync], metastable_sync_pkg::late_bits[errors_sync],
-             metastable_sync_pkg::split_captures[errors_sync]);
+    $display("synchroniser of ERRORS: %0d bit captures inside a window of %0.2f ns, %0d taken late, %0d captures split a count",
+             metastable_sync_pkg::window_bits[errors_sync], metastable_sync_pkg::window,
+             metastable_sync_pkg::late_bits[errors_sync], metastable_sync_pkg::split_captures[errors_sync]);
     if (flag_sync == "")
       $display("synchroniser of the pix reset flag: none");
     else
@@ -879,8 +899,8 @@ module error_counts_tb;
         error("no line or no island on the link");
     end
 
-    $display("failed reads: outside the window %0d/%0d/%0d, far from a pix reset %0d, of a split capture %0d",
-             outside[0], outside[1], outside[2], far, failed_split_reads);
+    $display("failed reads: outside the window %0d/%0d/%0d, far from a pix reset %0d, of a split capture %0d, of a count before a clear %0d",
+             outside[0], outside[1], outside[2], far, failed_split_reads, failed_clear_reads);
     $display("%0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");

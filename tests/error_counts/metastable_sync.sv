@@ -1,7 +1,11 @@
 // Synchroniser with a capture window
 
-// counts of every instance, by hierarchical name
 package metastable_sync_pkg;
+  // A bit that changed less than this before the edge resolves to its old or new value, in ns
+  // +sync_window widens it past the bench's own capture window, which makes a bad synchroniser.
+  realtime window = 1.0;
+
+  // counts of every instance, by hierarchical name
   longint  window_bits [string];
   longint  late_bits [string];
   longint  split_captures [string];
@@ -16,9 +20,6 @@ module cdc_sync #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
-
-  // A bit that changed less than this before the edge resolves to its old or new value
-  localparam realtime WINDOW = 1.0;
 
   // Count splits within groups of this many bits, the fields of ERRORS
   localparam int FIELD = 8;
@@ -36,6 +37,7 @@ module cdc_sync #(
   initial begin
     seed = 1;
     void'($value$plusargs("sync_seed=%d", seed));
+    void'($value$plusargs("sync_window=%f", metastable_sync_pkg::window));
     name = $sformatf("%m");
     state = seed * 32'h9E3779B9;
     for (int i = 0; i < name.len(); i++)
@@ -80,7 +82,7 @@ module cdc_sync #(
       taken[g] = 1'b0;
     end
     for (int i = 0; i < WIDTH; i++)
-      if ($realtime - changed[i] < WINDOW) begin
+      if ($realtime - changed[i] < metastable_sync_pkg::window) begin
         metastable_sync_pkg::window_bits[name]++;
         if (coin()) begin
           first[i] = prior[i];
