@@ -81,9 +81,9 @@ their tie cells in 10 groups counted apart, from 17,853 synthesised cells, again
 - `ERRORS` is read safely across a pix reset only if `pix_rst_n` is low on the pix_clk edge that clears
   the counts, which the integration notes' two cycles in reset give. tests/error_counts models late
   resolution only within 1 ns of an edge and with no skew between bits, its plain-RTL runs never mix
-  bits, its window is one pix_clk cycle looser than the design at its newest end, and its check of the
-  crossing registers' lag and its rule for reads after a clear were seen to fail only by hand, not in
-  the script.
+  bits, and its window is one pix_clk cycle looser than the design at its newest end. Its rule for reads
+  after a clear is seen to fail alone only with the model's capture window widened to 2 ns on a fixed
+  seed, in a run with many other failed reads.
 - The formatter's sure-drain prediction and its fit check never change a result: tests/formatter, 30
   seeds at three widths and a bounded formal check of 18 to 36 cycles found no state in which a
   continuing beat fails the fit while the line buffer has room. Mutants of them survive every test.
