@@ -108,6 +108,12 @@ The worst setup paths by clock at SS, from ``make paths`` with the views' SPEF, 
 (``pkt_tlast`` into the drop counter) at +128.5 ps. The worst hold, +15.8 ps at FF in every mode, is the
 line buffer's write data into macro 7.
 
+After run 15, a4368d0 made the error counts test's lag check and its rule for reads after a clear fail
+on bad inputs in its own script (a drop-count register that steps every other cycle, and the model's
+capture window widened to 2 ns); no design, flow or constraint file changed. CI (``.ci/run`` on a
+clean clone of 33d1303 with an empty HOME) passed its six steps in 543 s; on d0daa24 it had passed them
+in 614 s.
+
 Release 3.0 against release 3.1
 -------------------------------
 

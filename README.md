@@ -8,7 +8,8 @@ macros, in three modes: functional, scan shift and at-speed capture.
 
 This README describes **release 3.1**, laid out from synthesis in release 1.1's outline, pins and pin
 order. Its figures come from run 15, a fresh clone of 2f8cc24 rebuilt by `make signoff`
-([runs/15-release-3.1.rst](runs/15-release-3.1.rst)).
+([runs/15-release-3.1.rst](runs/15-release-3.1.rst)). Later commits change only the error counts test,
+the documents and the run records.
 
 Release 3.1 is **signed off**: the whole sign-off gives SIGNOFF PASS with 29 checks, and the release
 bars (`signoff run --release`) pass. The hand-off timing models' agreement with flat timing stays open
