@@ -261,12 +261,14 @@ The reset pins are asynchronous and may be asserted at any time. Each is release
 through a two-stage synchroniser of its own domain, so the top may release it at any time too.
 ``vid_ready``, ``pkt_tready``, ``apb_pready``, ``phy_lane_en`` and ``phy_data`` fall as soon as their
 domain's reset is asserted, with or without a clock. The block's registers take a reset on an edge of
-their own clock, and the other domains learn of it from those registers, so run a domain's clock for at
-least two of its cycles after you assert its reset. After a pix_clk reset, ``vid_ready`` and
-``pkt_tready`` stay low until the configuration copy has arrived from the APB domain, and ``ERRORS``
-reads zero from a few apb_clk cycles after ``pix_rst_n`` is asserted until a few after it is released,
-whether or not pix_clk runs. While ``test_mode``
-is high, the reset pins reach the registers directly, so that the tester controls them.
+their own clock, and the other domains learn of it from those registers, so hold a domain's reset
+asserted for at least two cycles of its clock, with the clock running. After those two cycles the clock
+may stop. After a pix_clk reset, ``vid_ready`` and ``pkt_tready`` stay low until the configuration copy
+has arrived from the APB domain, and ``ERRORS`` reads zero from a few apb_clk cycles after ``pix_rst_n``
+is asserted until a few after it is released. A shorter ``pix_rst_n`` pulse, one that covers no rising
+edge of pix_clk, clears the error counts only after its release, and a read of ``ERRORS`` near that
+clear can return a count that the counters never held. While ``test_mode`` is high, the reset pins
+reach the registers directly, so that the tester controls them.
 
 Test
 ----

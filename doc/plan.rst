@@ -481,7 +481,8 @@ sample is a count that the registers held. A pix reset clears these registers on
 bits together, and the sample that captures that edge may mix old and new bits. The pix reset pin
 therefore has a second reset synchroniser, on apb_clk, which falls with the pin and rises on the second
 apb_clk edge after the pin rises. Its output is synchronised again and judged one capture later than
-each count sample, so the sample across the clear always meets a low flag and is replaced by zero. The
+each count sample. With the pin held asserted as the integration notes, Reset behaviour, require, it is
+low on the clearing edge, so the sample across the clear meets a low flag and is replaced by zero. The
 counts read as zero from a few apb_clk cycles after the pin falls until a few after it rises, and a
 stream of errors is read within a few counts of the count. The apb side's synchronisers and these sample
 registers have no reset. In the constraints each crossing keeps a

@@ -407,8 +407,8 @@ module apb_regs
   // The crossing registers change one bit a pix_clk cycle, so a capture is a count that they held, but
   // for the capture on the edge where a pix reset clears them, several bits at once, which may mix old
   // and cleared bits. That clear comes on the first pix_clk edge after the reset pin falls, and the pin
-  // is still low on that edge (it is held low for two pix_clk cycles, integration notes, Reset
-  // behaviour). So the flag has fallen by the mixed capture's edge, and since it rises only on the
+  // is still low on that edge when it is held asserted as the integration notes, Reset behaviour,
+  // require. So the flag has fallen by the mixed capture's edge, and since it rises only on the
   // second apb_clk edge after the pin rises, it is still low when the next edge captures it: that
   // capture replaces the mixed one by zero. Each count reads as zero from a few apb_clk cycles after the
   // pin falls until a few after it rises.

@@ -79,8 +79,8 @@ their tie cells in 10 groups counted apart, from 17,853 synthesised cells, again
   same kind of margin, and the cause was not found (runs/08-eco-1.rst). The item stands in tb/pending as
   `views_port_models`, and `make test_views` fails on it, so `make signoff` ends with an error after
   every other step.
-- `ERRORS` is read safely across a pix reset only if `pix_rst_n` is low on the pix_clk edge that clears
-  the counts, which the integration notes' two cycles in reset give. tests/error_counts models late
+- `ERRORS` is read safely across a pix reset only if `pix_rst_n` is held asserted as the integration
+  notes, Reset behaviour, require; the block does not check it. tests/error_counts models late
   resolution only within 1 ns of an edge and with no skew between bits, its plain-RTL runs never mix
   bits, and its window is one pix_clk cycle looser than the design at its newest end. Its rule for reads
   after a clear is seen to fail alone only with the model's capture window widened to 2 ns on a fixed
